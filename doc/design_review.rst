@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. A second reading of the plan added cases C1 to C6. Later changes to the architecture are listed at the end with the case that forced them.
+
+Bench runs are named by their plusargs in ``design.json`` (``test=layers`` and so on). Layout checks are the project's own scripts under ``signoff/checks`` or items of the sign-off command.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Three 64x256 SRAMs stacked are 140.4 um tall, so with the lowest 12 um above the south edge the column overruns a 150-um slice.
+     - high
+     - Slice outline 204 x 165 um, die 860 x 430 um. The outline is set again from the trial synthesis.
+     - floorplan check in CI; sign-off item ``macros``
+   * - R2
+     - 56% starting utilization cannot hold 19,000 scan flops and 50,000 other cells in 184 x 150 um.
+     - high
+     - First outline 204 x 165 um, resized from the measured cell area before RTL freeze.
+     - utilization script on the trial placement
+   * - R3
+     - A register-driven context swap races the NPU's next-layer requests, lookups in flight and reads still outstanding.
+     - high
+     - Layer-end flag on the spill stream and a swap in hardware once all old-layer work is done. The context select travels with each lookup.
+     - ``test=layers``
+   * - R4
+     - A reset alone in mid-traffic shifts later tiles by the beats already sent, lets a stale write burst update the table, and leaves ready outputs live into the reset.
+     - high
+     - Beat number and tile index on every spill beat with partial tiles dropped, port outputs held low through reset, and the NoC port reset with ``core_rst_n``.
+     - ``test=resets``, ``test=framing``
+   * - R5
+     - A never-written or stale table entry often decodes clean and issues a read at a random address.
+     - high
+     - A valid vector per context. An invalid or uncorrectable entry issues no read and returns eight error beats.
+     - ``test=errors``; four-state simulation after reset
+   * - R6
+     - Two spills of one tile index can retire out of order, and the older block then stands in the table.
+     - medium
+     - Write addresses, allocation and table updates all in dispatch order.
+     - ``test=respill``
+   * - R7
+     - Four reads to one slice fill its 16-word input and stop RREADY for all slices.
+     - medium
+     - Per-slice request queues with round-robin AR issue and six reads outstanding per slice. The full rate is required only with requests spread over the slices.
+     - ``test=workload`` at 128 cycles of read latency, ``test=oneslice``
+   * - R8
+     - ``npu_reload_ready`` as the load enable of 1,030 flops across 780 um cannot meet the port budget.
+     - medium
+     - A 6-beat reload FIFO behind the pins with a registered and replicated read side. Slices send against credits.
+     - ``test=backpressure``; placed timing of the ready path at SS
+   * - R9
+     - The 60-um south band has 94% of its M4 and M6 tracks taken by the two 1024-bit buses.
+     - medium
+     - A 90-um south band, about 62% of the tracks.
+     - global-route overflow and congestion map of the top
+   * - R10
+     - 350 ps of trunk and 300 ps inside a slice reach the 650-ps insertion cap with nothing for derates.
+     - medium
+     - A trial tree of one slice at SS first. The trunk gets 650 ps less that latency less 40 ps.
+     - insertion-delay and skew script on the flat design
+   * - C1
+     - The contexts swap when the last write response arrives, while updates that wait for an older tile in dispatch order are still unwritten.
+     - high
+     - The swap waits until the last update of the spill context is written to its SRAM and valid vector.
+     - ``test=layers`` with responses returned in reverse order
+   * - C2
+     - A failed re-spill of a tile leaves the older, successful copy valid.
+     - high
+     - A response other than OKAY clears the tile's valid bit at its turn in dispatch order, and is counted.
+     - ``test=respill``
+   * - C3
+     - A read error or a corrupt block leaves the unpacker short of rows, so it takes the next tile's words or hangs.
+     - high
+     - Each decode is bounded by the block's word count and 32 rows. On a mismatch or read error the rest of the block is discarded and the tile returns with the error flag.
+     - ``test=errors``
+   * - C4
+     - Repeated spills move the bump pointer past the context's region into the other context.
+     - high
+     - A LIMIT register per context. A block that would pass it is not written, its valid bit is cleared and the drop is counted.
+     - ``test=errors``
+   * - C5
+     - A next-layer request accepted before the ready outputs fall is looked up in the old context.
+     - medium
+     - The boundary is the port cycle of the layer-end tile's last beat. Later requests wait until the swap.
+     - ``test=layers``, a request in every cycle around the flag
+   * - C6
+     - Port outputs forced low by the raw asynchronous reset fall at any point of the cycle, inside the NPU's setup window.
+     - medium
+     - Reset assertion is synchronised as well as release, and port outputs are held low from a ``core_clk`` flop that asserts no later than the logic's reset.
+     - ``test=resets``
+
+Later architecture changes
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Case that forced it
+     - Covered by
+   * - Slice input buffer of 48 rows in place of 40
+     - The top sends a tile only with room for all eight beats, and the credit round trip is about eight cycles. With 40 rows the next tile is complete only about 35 cycles after the coder starts the previous one, short of the 32-cycle rate.
+     - ``test=workload`` figure ``spill_tile_cycles``
+   * - Port outputs held low from a synchronised reset, on the AXI4 port too
+     - Case C6. The NoC port is reset with ``core_rst_n`` and ignores its inputs in reset, so the two cycles before the outputs fall carry no transfer.
+     - ``test=resets``

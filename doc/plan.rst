@@ -1,0 +1,164 @@
+Implementation plan
+===================
+
+Stour-ACC is the activation compression codec of a mobile NPU. The NPU spills feature maps to DRAM as 1 KiB INT8 tiles and reloads them in any order. We code each tile losslessly on the way out and decode it on the way back, so DRAM traffic falls with the compression ratio. The block is built in ASAP7 for 1.41 GHz at the slow corner (SS, 0.63 V, 100 C) as two levels, four copies of the hardened slice ``acc_slice`` under the top ``acc_top``.
+
+What is seen at the ports and registers is specified in the interface specification. This document gives the structure, the floorplan, the clocking and the budgets that follow from it.
+
+Data flow
+---------
+
+* Spill. The spill port registers each 1024-bit beat, checks its framing and passes it through a 2-beat skid buffer to the dispatch. The dispatch sends each tile whole to the next slice in round-robin order that has room for eight beats, and broadcasts the data bus to all four slices through registered repeaters. The slice codes the tile into its block buffer, and the top's write engine allocates DRAM space, writes the block over AXI4 and updates the size table in dispatch order.
+* Reload. A request names a slot and a tile. The top looks the tile up in the reload context of the size table, corrects the entry and issues one read burst. The read data is routed by ID to the slice that owns the slot, which decodes one row a cycle into its staging SRAMs. The top pulls whole tiles from the slices into a reload FIFO behind the reload stream.
+* Registers. A four-phase front end in the ``reg_clk`` domain passes each access over a synchronised handshake to the register file in the ``core_clk`` domain.
+
+Rates
+-----
+
+The period is 709 ps (1/1.41 GHz). The spill stream carries one beat a cycle, which is one tile every 8 cycles, so each of the four slices must take one tile every 32 cycles, one row a cycle. A tile that compresses 4:1 is 8 words, so four slices produce 32 words every 32 cycles, exactly one AXI4 write beat a cycle (45 GB/s). Tiles that compress less are paced by AXI4. Reloads run at the same rates in the other direction.
+
+With ``LANES`` = 16 a row takes two cycles in the coder and the unpacker and both rates halve. The coded format is the same at either lane count.
+
+The reload latency budget is seven cycles from an accepted request to ``axi_arvalid``. The request path uses five: request register (0), transport to the north band (1), table read (2), SEC-DED correction (3), address add and AR register (4), so ``axi_arvalid`` rises in cycle 5.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Storage
+   * - spill ingress
+     - takes four rows a cycle; a pre-scan sums the coded length as the beats arrive and decides coded or raw before the coder starts
+     - 48-row input buffer in flops
+   * - coder
+     - delta, zigzag, group widths, bit-plane transpose, record lengths, prefix sum, pack shift network, word assembly of up to two words a cycle
+     - 4-word output FIFO
+   * - block buffer
+     - blocks awaiting the AXI4 write, words interleaved over two SRAMs
+     - 2 x ``fakeram7_64x256``
+   * - reload input
+     - read data for this slice and the reload descriptors
+     - 16-word FIFO and 8 descriptors in flops
+   * - unpacker
+     - 3-word window, next-header pointer, record extraction, inverse transpose, inverse zigzag, running row add, run expansion, one row a cycle
+     - pipeline registers
+   * - staging
+     - eight slots of 32 rows; SRAM ``j`` holds rows with ``r mod 4 = j`` at address ``8 x slot + r / 4``; a write buffer per SRAM absorbs the egress reads
+     - 4 x ``fakeram7_64x256``
+   * - reload egress
+     - reads the four SRAMs together, one 1024-bit beat a cycle, on pulls from the top
+     - output register
+
+The next-header pointer of the unpacker is a one-cycle loop. It selects the 2-byte header at one of 32 byte offsets, decodes the four width codes, adds the record length and advances the pointer by up to 34 bytes. Nothing else sits in that loop. The coder's prefix sum and shift network are pipelined over as many stages as timing needs.
+
+The input buffer is 48 rows because the top sends a tile only when the slice has room for all of it, and the credits for freed rows take about eight cycles to return. With 40 rows, as first planned, the next tile would be complete only about 35 cycles after the coder started the one before.
+
+Top
+---
+
+* Spill port and dispatch in the south band, next to the NPU pins.
+* Reload FIFO of six beats behind the reload pins, with a registered and replicated read side so that ``npu_reload_ready`` loads only a few flops.
+* Size table in two ``fakeram7_2048x39``, one per context, with a 2048-bit valid vector per context in flops. The spill context takes updates while the reload context serves lookups, so the two never compete for one SRAM.
+* Write engine, read engine and AXI4 port registers in the north-east corner.
+* Register front end, register file and reset synchronisers by the west edge.
+
+Floorplan
+---------
+
+The die is 860 x 430 um, a 2:1 rectangle. The trial synthesis gives the real cell area, and the outlines are set again from it at 56% before RTL freeze. Utilization here is standard-cell area after scan insertion, before the tree, over core area less macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Contents
+   * - south band
+     - y 0 to 90 um
+     - NPU pins along the south edge, stream port registers, skid buffer, dispatch, reload FIFO
+   * - slices
+     - y 90 to 255 um, x at 10, 222, 434 and 646 um
+     - four 204 x 165 um slices with 8-um channels
+   * - north band
+     - y 255 to 430 um
+     - the two table SRAMs upright in the north-east beside the AXI4 engines, the register port in the north-west
+
+* The south band is 90 um tall because about 2,048 nets of the two 1024-bit buses run some 640 um along it. At 90 um, M4 and M6 offer about 3,280 tracks, and the buses take about 62% of them.
+* A slice of 204 x 165 um less six SRAMs of 33.25 x 46.8 um leaves 24,320 um2, which holds 13,600 um2 of cells at 56%.
+* Inside a slice the SRAMs stand in two columns of three at the west and east edges with their pins facing the logic. The staging SRAMs are the lower two of each column near the reload egress and the block-buffer SRAM the upper one near the AXI-side pins. The lowest SRAMs stand about 12 um above the south edge, so that the stream pins can use the whole south edge.
+* Slice pins: spill and reload streams on the south edge (about 2,100 pins on M3 and M5), AXI-side pins on the north edge, clock at the north edge's centre.
+* Top pins: NPU streams on the south edge, AXI4 on the east half of the north edge, register port, resets, scan and both clocks on the west edge.
+* The AXI4 port registers sit in the north-east corner, within reach of both the north pins and the east edge, where a later revision moves the AXI4 pins.
+* Macros keep the orientations R0, MX, MY or R180.
+* Slices route on M1 to M6 with M6 straps as their supply pins. The top routes up to M7 and adds M7 straps over everything.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 709 ps
+     - everything but the register front end
+   * - ``reg_clk``
+     - 5 ns, asynchronous to ``core_clk``
+     - register front end
+
+* Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1.
+* Setup uncertainty is 21 ps and hold uncertainty 8 ps, with 5% on-chip variation early and late on cells and nets.
+* Insertion delay is at most 650 ps from the clock port to every flop and SRAM clock pin, with skew of at most 120 ps, at every corner. A slice's own tree takes about 300 ps, so the top's trunk gets 650 - 300 - 40 = 310 ps, the 40 ps covering the late derate. The trunk is a balanced tree along the north band, and the south band's registers take the clock through the channels. SRAM clock pins hang on the register tree.
+* Each reset is synchronised in its own domain, assertion and release alike. ASAP7 has no scan flop with an asynchronous reset, so control state takes a synchronous reset and datapath registers take none. Port valid and ready outputs are held low from a ``core_clk`` flop, so they fall at a clock edge.
+* Full scan with mux-D flops. Eight chains a slice and four at the top give ``scan_in[35:0]`` and ``scan_out[35:0]``, chains 8s to 8s+7 running through slice s. No chain mixes clock domains or ends on a synchroniser's first stage.
+* Clock gates are ICG cells behind a wrapper with the test enable on ``scan_en``.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+     - Derivation
+   * - cells
+     - about 70,000 a slice and 30,000 at the top
+     - requirements' estimate; the locked ceilings are twice that
+   * - slice flops
+     - about 21,000
+     - input buffer 12,288, reload input 4,096, staging write buffers, unpacker window and pipeline
+   * - top flops
+     - about 15,000
+     - valid vectors 4,096, reload FIFO 6,200, skid buffer and port registers
+   * - NPU stream ports
+     - 320 ps in and out (390 ps in the revision)
+     - requirements; the base is closed to 390 ps already
+   * - AXI4 ports
+     - 285 ps (355 ps in the revision)
+     - requirements
+   * - register port
+     - 2.0 ns of ``reg_clk``
+     - requirements
+   * - slice ports
+     - 425 ps outside the slice, 284 ps inside
+     - the top takes 60% of the period on every crossing
+   * - static IR drop
+     - 1.5% in a slice and 1.5% at the top
+     - 3% per rail shared between the levels, whose drops add; 4 mW per 64x256 SRAM and 3 mW per 2048x39 SRAM
+   * - Vt mix
+     - SLVT at most 35% of cells
+     - requirements; LVT unrestricted
+   * - reload latency
+     - 5 cycles against a limit of 7
+     - request path above
+
+Revision with AXI4 on the east edge
+-----------------------------------
+
+The frozen base keeps its RTL and scripts. The revision script moves the AXI4 pins to the east edge on the routed base, rebuffers only the moved pins' nets, routes them incrementally and touches no clock cell. At most 6% of the top's cells and 3% of a slice's may be added or moved, and every clock endpoint stays within 10 ps of its base arrival. The revision's netlist is proved equivalent to the unchanged RTL.
