@@ -204,7 +204,10 @@ A decode never reads more words than the block's length in the size table, and n
 
 * a read beat of the block came back with RRESP other than OKAY,
 * the records need more bytes than the block has,
-* a run record would take the row count past 32.
+* a run record would take the row count past 32,
+* the block is raw and its length is not 32 words.
+
+A read error counts even on a word that the decoder no longer needed. Reserved header bits are ignored.
 
 The remaining words of that block are discarded, and the following tiles are not affected. The data of an error tile is not defined.
 
@@ -280,7 +283,8 @@ The codec checks the framing of every beat.
 
 * While no tile is open, a beat other than beat 0 is dropped and counted in PARTIAL_BEATS.
 * While a tile is open and beat ``k`` is expected, a beat ``k`` with the open tile's index continues the tile.
-* Any other beat aborts the open tile. The tile is counted in ABORTED_TILES, the slice it went to is given filler beats to complete it, and its valid bit is cleared at its turn in dispatch order, so no earlier copy of that tile index survives. The beat that caused the abort is then judged as if no tile were open.
+* Any other beat aborts the open tile. The tile is counted in ABORTED_TILES, and the slice it went to is given filler beats to complete it. Its block is not written to DRAM and takes no space, and its valid bit is cleared at its turn in dispatch order, so no earlier copy of that tile index survives. The beat that caused the abort is then judged as if no tile were open.
+* A beat 7 with ``npu_spill_layer_end`` that is dropped or that aborts a tile does not end the layer.
 
 Dispatch
 ~~~~~~~~
@@ -293,7 +297,7 @@ Allocation
 Each context has a bump pointer in 32-byte units, set to zero by reset and whenever the context becomes the spill context. For a block of ``W`` words in dispatch order:
 
 1. If the block would cross a 4 KiB boundary, that is, if ``(pointer mod 128) + W > 128``, the pointer moves up to the next multiple of 128.
-2. If ``pointer + W`` exceeds the context's LIMIT register, the block is not written to DRAM, the pointer stays, the tile's valid bit is cleared at its turn and LIMIT_DROPS counts it.
+2. If ``pointer + W`` exceeds the context's LIMIT register, the block is not written to DRAM, the pointer keeps the value it had before step 1, the tile's valid bit is cleared at its turn and LIMIT_DROPS counts it.
 3. Otherwise the block is written at byte address ``BASE + 32 x pointer`` with AWID equal to the slice number and AWLEN equal to ``W - 1``, and the pointer advances by ``W``.
 
 Offsets are therefore a function of the tile sequence alone. BASE and LIMIT must be written while the codec is idle.
@@ -301,7 +305,7 @@ Offsets are therefore a function of the tile sequence alone. BASE and LIMIT must
 Table update
 ~~~~~~~~~~~~
 
-Write responses may return in any order across IDs. Table updates retire in dispatch order. When a tile's response is OKAY, its entry is written to the spill context with fresh check bits (XORed with the INJECT registers) and its valid bit is set. When the response is SLVERR or DECERR, its valid bit is cleared and WRITE_ERRORS counts it. The last spill of a tile index in dispatch order therefore decides the entry, whether it succeeded or not.
+Write responses may return in any order across IDs. Table updates retire in dispatch order. When a tile's response is OKAY, its entry is written to the spill context with fresh check bits (XORed with the INJECT registers) and its valid bit is set. When the response is anything else (EXOKAY included), its valid bit is cleared and WRITE_ERRORS counts it. The last spill of a tile index in dispatch order therefore decides the entry, whether it succeeded or not.
 
 Reload
 ------
@@ -314,7 +318,8 @@ A request names a slot (five bits, slice and slot within the slice) and a tile i
 Each accepted request reads the tile's entry from the reload context.
 
 * If the entry is valid and clean or corrected, the codec issues one read burst with ARID equal to the slice number, ARADDR equal to ``BASE + 32 x offset`` and ARLEN equal to words minus one. Corrected lookups count in ECC_CORRECTED.
-* If the entry is not valid, or uncorrectable (counted in ECC_UNCORRECTABLE), no read is issued, and the tile returns as eight beats with ``npu_reload_error`` set.
+* If the entry is not valid, or uncorrectable (counted in ECC_UNCORRECTABLE), no read is issued, and the tile returns as eight beats with ``npu_reload_error`` set. An invalid entry is not checked and counts in no ECC counter.
+* An entry with the raw flag and a length other than 32 words (only a register write can make one) is read as it stands, and the decoder returns the tile with the error flag.
 
 Without contention ``axi_arvalid`` rises at most seven cycles after the cycle in which the request is accepted. Each slice may have up to six reads outstanding. Read addresses are issued round-robin over the slices' request queues.
 
@@ -435,7 +440,7 @@ Registers live in the ``core_clk`` domain. An access therefore completes only wh
    * - 0x08C
      - TABLE_CMD
      - WO
-     - 1 reads the entry, 2 writes TABLE_DATA with fresh check bits and sets its valid bit, 3 clears its valid bit
+     - 1 reads the entry, 2 writes TABLE_DATA with fresh check bits and sets its valid bit, 3 clears its valid bit, other values do nothing
    * - 0x090
      - INJECT_LO
      - RW
@@ -444,6 +449,8 @@ Registers live in the ``core_clk`` domain. An access therefore completes only wh
      - INJECT_HI
      - RW
      - XOR mask on check bits 6 to 0, in bits 6 to 0
+
+A TABLE_CMD read counts in no ECC counter, and after an uncorrectable read TABLE_DATA holds the stored data as it is.
 
 RW registers reset to zero, so LIMIT0 and LIMIT1 drop every block until software sets them. RC counters are 32 bits, read as they are, stop at all ones, and clear on any write. Other addresses read zero and ignore writes. A TABLE_CMD access is acknowledged after the SRAM access is done. The INJECT mask applies while it is not zero, to table writes by the codec and by TABLE_CMD alike.
 
