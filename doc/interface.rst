@@ -207,7 +207,7 @@ A decode never reads more words than the block's length in the size table, and n
 * a run record would take the row count past 32,
 * the block is raw and its length is not 32 words.
 
-A read error counts even on a word that the decoder no longer needed. Reserved header bits are ignored.
+A read error counts even on a word that the decoder no longer needed. Reserved header bits are ignored. A header of two zero bytes is a literal record with four zero codes, so zero padding decodes as rows of zero delta, and a block whose records end short of 32 rows is flagged only when it runs out of bytes.
 
 The remaining words of that block are discarded, and the following tiles are not affected. The data of an error tile is not defined.
 
