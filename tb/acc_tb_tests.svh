@@ -1,0 +1,1013 @@
+localparam int LIMIT_LARGE = 1 << 24;
+
+task automatic wait_spill_accepted(int beats);
+  while (u_spill.accepted < beats) begin
+    @(posedge core_clk);
+  end
+endtask
+
+task automatic wait_spill_done();
+  wait_spill_accepted(u_spill.pushed);
+endtask
+
+// WORKLOAD
+// Sustained 4:1 spill on all slices, then spill and reload together at 128 cycles of read latency.
+task automatic test_workload();
+  int first_layer;
+  int second_layer;
+  int window;
+  int start;
+  real spill_cycles;
+  real reload_cycles;
+  first_layer = 64;
+  second_layer = 160;
+  window = 96;
+  start = 32;
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 128;
+  u_memory.r_reorder = 0;
+  u_memory.b_delay_max = 2;
+
+  for (int i = 0; i < first_layer; i++) begin
+    spill(i, (i % 4 == 0) ? vector_tile(SET_SMOOTH, i / 4) : codec::tile_smooth(), i == first_layer - 1);
+  end
+  for (int i = 0; i < second_layer; i++) begin
+    spill(first_layer + i, codec::tile_smooth(), 0);
+  end
+  wait_spill_accepted(8 * first_layer);
+  for (int i = 0; i < second_layer; i++) begin
+    request(i % 4, (i * 5) % first_layer);
+  end
+  wait_idle(20000, "workload");
+
+  if (u_scoreboard.dispatched.size() < first_layer + start + window + 1 ||
+      u_scoreboard.reload_done_cycles.size() < start + window + 1) begin
+    fail("workload: too few tiles to measure");
+    return;
+  end
+  spill_cycles = real'(u_scoreboard.dispatched[first_layer + start + window].start_cycle -
+                       u_scoreboard.dispatched[first_layer + start].start_cycle) / real'(window / 4);
+  reload_cycles = real'(u_scoreboard.reload_done_cycles[start + window] -
+                        u_scoreboard.reload_done_cycles[start]) / real'(window / 4);
+  note($sformatf("%0d read beats, %0d cycles with axi_rready low under a read beat", u_memory.r_beats,
+                 u_memory.r_stalls));
+  $display("FIGURE spill_tile_cycles %0.2f", spill_cycles);
+  $display("FIGURE reload_tile_cycles %0.2f", reload_cycles);
+  $display("FIGURE lanes %0d", LANES);
+  check_counters("workload", 0);
+endtask
+
+// LATENCY
+// One request at a time on an idle codec; the most cycles from acceptance to axi_arvalid.
+task automatic test_latency();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 20;
+  for (int i = 0; i < 16; i++) begin
+    spill(i, codec::tile_with_words(random_range(1, 32)), i == 15);
+  end
+  wait_idle(5000, "latency spill");
+  for (int k = 0; k < 32; k++) begin
+    request(k % 4, (k % 8 == 7) ? 1000 + k : k % 16);
+    wait_idle(2000, "latency request");
+    cycles(random_below(8));
+  end
+  $display("FIGURE reload_ar_cycles %0d", u_scoreboard.ar_latency_max);
+  if (u_scoreboard.ar_latency_max > 7) begin
+    fail($sformatf("axi_arvalid rose %0d cycles after an accepted request, more than 7",
+                   u_scoreboard.ar_latency_max));
+  end
+  check_counters("latency", 0);
+endtask
+
+// LAYERS
+// Layer changes under traffic, with requests back to back around every layer-end beat.
+task automatic test_layers();
+  int tiles_per_layer;
+  int layers;
+  int thresholds [6] = '{9, 7, 5, 3, 1, 0};
+  tiles_per_layer = 24;
+  layers = 6;
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 24;
+  u_memory.b_delay_max = 8;
+  u_reload.ready_percent = 85;
+
+  for (int layer = 0; layer < layers; layer++) begin
+    int indices [$];
+    for (int i = 0; i < tiles_per_layer; i++) begin
+      if ((layer == 2 && i >= 16 && i < 20) || (layer == 4 && i < 4)) begin
+        continue;
+      end
+      indices.push_back(i);
+    end
+    indices.shuffle();
+    foreach (indices[i]) begin
+      spill(indices[i], chance(50) ? codec::tile_smooth() : codec::tile_mixed(20, 6), i == indices.size() - 1);
+    end
+
+    // background requests, stopped early enough for the slots to drain before the burst
+    while (u_spill.pending() > thresholds[layer]) begin
+      @(posedge core_clk);
+      if (u_spill.pending() > 120 && u_request.pending() < 2 && u_request.busy_slots() < 14) begin
+        request(random_below(4), random_below(tiles_per_layer + 4));
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      request(k % 4, random_below(tiles_per_layer + 4));
+    end
+  end
+  wait_spill_done();
+  for (int k = 0; k < 24; k++) begin
+    request(random_below(4), random_below(tiles_per_layer + 4));
+  end
+  wait_idle(30000, "layers");
+
+  note($sformatf("%0d requests met a layer-end beat, %0d came in the cycle after",
+                 u_scoreboard.boundary_requests, u_scoreboard.after_boundary_requests));
+  if (u_scoreboard.boundary_requests == 0) begin
+    fail("layers: no request was accepted in the cycle of a layer-end beat");
+  end
+  check_counters("layers", 0);
+endtask
+
+// RESETS
+// Spills for one layer, with or without its layer end, and requests for the layer before.
+task automatic start_traffic(int layer_tiles, bit layer_end, bit with_requests);
+  for (int i = 0; i < layer_tiles; i++) begin
+    spill(i, chance(50) ? codec::tile_smooth() : codec::tile_with_words(random_range(1, 32)),
+          layer_end && i == layer_tiles - 1);
+  end
+  if (with_requests) begin
+    for (int k = 0; k < layer_tiles; k++) begin
+      request(random_below(4), random_below(layer_tiles));
+    end
+  end
+endtask
+
+task automatic test_resets();
+  csr_result_t result;
+  realtime core_low;
+  realtime reg_low;
+  logic [31:0] data;
+  core_low = 16.0 * core_period + 0.001;
+  reg_low = 8.0 * reg_period + 0.001;
+
+  // from the state the simulator starts in, with transfers offered during reset
+  spill(3, codec::tile_smooth(), 0);
+  request(1, 3);
+  u_csr.start(0, REG_ID, 0);
+  power_up();
+  u_csr.wait_result(result);
+  if (result.read_data != ID_VALUE) begin
+    fail($sformatf("resets: ID read %h across the first reset", result.read_data));
+  end
+  wait_idle(3000, "resets after power-up");
+  check_counters("resets after power-up", 1);
+
+  // core_rst_n alone in traffic: mid-tile, mid-write-burst, mid-read-burst
+  for (int round = 0; round < 6; round++) begin
+    configure(LIMIT_LARGE, LIMIT_LARGE);
+    u_memory.read_latency = random_range(8, 40);
+    start_traffic(12, 1, 0);
+    wait_spill_done();
+    wait_idle(4000, "resets traffic");
+    start_traffic(12, 0, 1);
+    case (round % 3)
+      0: while (!(npu_spill_valid && npu_spill_beat != 0 && npu_spill_beat != 7)) @(posedge core_clk);
+      1: while (!(axi_wvalid && !axi_wlast)) @(posedge core_clk);
+      default: while (!(axi_rvalid && !axi_rlast)) @(posedge core_clk);
+    endcase
+
+    // the rest of the open tile arrives after the reset, then a whole tile and a request
+    u_spill.keep_open_tile();
+    u_request.flush();
+    spill(5, codec::tile_smooth(), 0);
+    request(round % 4, 2);
+    inside_cycle();
+    core_rst_n = 0;
+    #(core_low);
+    core_rst_n = 1;
+    shadow_reset();
+    wait_idle(4000, "resets after core reset");
+    if (u_checker.ready_delay > 8 || u_checker.ready_delay < 0) begin
+      fail($sformatf("npu_spill_ready rose %0d edges after core_rst_n rose", u_checker.ready_delay));
+    end
+    check_counters("resets after core reset in traffic", 1);
+  end
+
+  // reg_rst_n alone at each cycle of an access, while the codec works on
+  configure(LIMIT_LARGE, LIMIT_LARGE);
+  start_traffic(24, 0, 0);
+  for (int offset = 0; offset < 28; offset++) begin
+    logic [31:0] value;
+    bit write;
+    write = offset % 2 == 1;
+    value = {random32()} & 32'h0001_07FF;
+    u_csr.drop_on_reset = offset % 4 >= 2;
+    if (write) begin
+      u_csr.start(1, REG_TABLE_ADDR, value);
+    end else begin
+      u_csr.start(0, REG_BASE0_LO, 0);
+    end
+    reg_cycles(offset / 2);
+    #(0.001 * random_range(100, 4900));
+    reg_rst_n = 0;
+    #(reg_low);
+    reg_rst_n = 1;
+    u_csr.wait_result(result);
+    if (!write && !result.abandoned && result.read_data != shadow_base_low[0]) begin
+      fail($sformatf("resets: BASE0_LO read %h across a register-port reset, %h was due",
+                     result.read_data, shadow_base_low[0]));
+    end
+    if (write) begin
+      csr_read(REG_TABLE_ADDR, data);
+      if (data != value && (!result.abandoned || data != {15'h0, shadow_table_address})) begin
+        fail($sformatf("resets: TABLE_ADDR reads %h after a write of %h across a register-port reset",
+                       data, value));
+      end
+      shadow_write(REG_TABLE_ADDR, data);
+    end
+  end
+  u_csr.drop_on_reset = 0;
+  wait_idle(8000, "resets during register-port resets");
+  check_counters("resets after register-port resets", 1);
+
+  // core_rst_n alone at each cycle of a register access, some resets longer than the minimum
+  for (int offset = -12; offset < 48; offset += 2) begin
+    realtime fall;
+    realtime rise;
+    realtime low_time;
+    logic [31:0] value;
+    bit write;
+    write = (offset / 2) % 2 == 0;
+    value = {random32()} & 32'hFFFF_F000;
+    low_time = (offset % 6 == 0) ? 60.0 * core_period : core_low;
+    csr_write(REG_BASE0_LO, 32'h1234_5000);
+    if (offset >= 0) begin
+      if (write) begin
+        u_csr.start(1, REG_BASE1_LO, value);
+      end else begin
+        u_csr.start(0, REG_BASE0_LO, 0);
+      end
+      cycles(offset);
+    end
+    inside_cycle();
+    core_rst_n = 0;
+    fall = $realtime;
+    if (offset < 0) begin
+      cycles(-offset);
+      if (write) begin
+        u_csr.start(1, REG_BASE1_LO, value);
+      end else begin
+        u_csr.start(0, REG_BASE0_LO, 0);
+      end
+    end
+    #(fall + low_time - $realtime);
+    core_rst_n = 1;
+    rise = $realtime;
+    shadow_reset();
+    u_csr.wait_result(result);
+    if (result.request_time > fall + 3.0 * core_period && result.ack_time < rise) begin
+      fail($sformatf("resets: a register access made %0.1f ns into a core reset completed before its end",
+                     result.request_time - fall));
+    end
+    if (write) begin
+      csr_read(REG_BASE1_LO, data);
+      if (result.ack_time < fall && data != 0) begin
+        fail($sformatf("resets: BASE1_LO reads %h after a write that completed before the core reset", data));
+      end else if (result.request_time > fall + 3.0 * core_period && data != value) begin
+        fail($sformatf("resets: BASE1_LO reads %h after a write of %h held over a core reset", data, value));
+      end else if (data != 0 && data != value) begin
+        fail($sformatf("resets: BASE1_LO reads %h, neither 0 nor the %h written", data, value));
+      end
+      shadow_write(REG_BASE1_LO, data);
+    end else begin
+      if (result.ack_time < fall && result.read_data != 32'h1234_5000) begin
+        fail($sformatf("resets: BASE0_LO read %h before the core reset", result.read_data));
+      end else if (result.request_time > fall + 3.0 * core_period && result.read_data != 0) begin
+        fail($sformatf("resets: BASE0_LO read %h across a core reset, the reset value 0 was due",
+                       result.read_data));
+      end else if (result.read_data != 0 && result.read_data != 32'h1234_5000) begin
+        fail($sformatf("resets: BASE0_LO read %h across a core reset", result.read_data));
+      end
+    end
+  end
+
+  // both resets together in traffic, with an access held over them
+  for (int round = 0; round < 2; round++) begin
+    realtime fall;
+    configure(LIMIT_LARGE, LIMIT_LARGE);
+    start_traffic(12, 1, 0);
+    wait_spill_done();
+    wait_idle(4000, "resets traffic");
+    start_traffic(12, 0, 1);
+    cycles(random_range(20, 200));
+    u_csr.start(0, REG_LIMIT0, 0);
+    reg_cycles(random_below(3));
+    u_spill.keep_open_tile();
+    u_request.flush();
+    inside_cycle();
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    fall = $realtime;
+    fork
+      begin
+        #(core_low);
+        if (round == 1) begin
+          #(reg_low);
+        end
+        core_rst_n = 1;
+      end
+      begin
+        #(reg_low);
+        reg_rst_n = 1;
+      end
+    join
+    shadow_reset();
+    u_csr.wait_result(result);
+    if (result.ack_time > fall && result.read_data != 0) begin
+      fail($sformatf("resets: LIMIT0 read %h over both resets, the reset value 0 was due",
+                     result.read_data));
+    end else if (result.ack_time < fall && result.read_data != LIMIT_LARGE) begin
+      fail($sformatf("resets: LIMIT0 read %h before both resets", result.read_data));
+    end
+    wait_idle(4000, "resets after both resets");
+    check_counters("resets after both resets", 1);
+  end
+
+  // the codec still works
+  configure(LIMIT_LARGE, LIMIT_LARGE);
+  start_traffic(16, 1, 0);
+  wait_spill_done();
+  start_traffic(16, 0, 1);
+  wait_idle(6000, "resets final traffic");
+  check_counters("resets final", 0);
+  note($sformatf("npu_spill_ready rose at most %0d edges after a release of core_rst_n",
+                 u_checker.ready_delay_max));
+endtask
+
+// ERRORS
+task automatic test_errors();
+  int words [$];
+  int offsets [$];
+  int kinds [12] = '{8, 12, 32, 8, 20, 8, 3, 8, 8, 8, 8, 31};
+  tile_t tiles [12];
+  int limit_words [9] = '{32, 32, 32, 16, 24, 8, 8, 12, 1};
+  logic [31:0] entry;
+  logic [31:0] data;
+  longint unsigned scratch;
+  start_run(1 << 20, 1 << 20);
+  u_memory.read_latency = 24;
+
+  // unwritten tiles in the first layer
+  request(0, 5);
+  request(1, 6);
+  wait_idle(2000, "errors unwritten");
+
+  // write and read errors by address
+  for (int i = 0; i < 12; i++) begin
+    tiles[i] = (kinds[i] == 8) ? codec::tile_smooth() : (kinds[i] == 32) ? codec::tile_random() : codec::tile_with_words(kinds[i]);
+    words.push_back(kinds[i]);
+  end
+  plan_offsets(words, 1 << 20, offsets);
+  u_memory.add_error_range(block_address(0, offsets[3]), block_address(0, offsets[3]) + 32 * 8 - 1,
+                           RESP_SLVERR, 1);
+  u_memory.add_error_range(block_address(0, offsets[4] + 1), block_address(0, offsets[4] + 1) + 31,
+                           RESP_DECERR, 1);
+  u_memory.add_error_range(block_address(0, offsets[1] + 2), block_address(0, offsets[1] + 2) + 31,
+                           RESP_SLVERR, 0);
+  u_memory.add_error_range(block_address(0, offsets[2]), block_address(0, offsets[2]) + 31,
+                           RESP_DECERR, 0);
+  for (int i = 0; i < 7; i++) begin
+    spill(i, tiles[i], 0);
+  end
+  wait_idle(3000, "errors spill");
+
+  // check-bit injection on codec updates
+  csr_write(REG_INJECT_LO, 32'h0000_0100);
+  spill(7, tiles[7], 0);
+  wait_idle(3000, "errors inject");
+  csr_write(REG_INJECT_LO, 32'h0400_0010);
+  spill(8, tiles[8], 0);
+  wait_idle(3000, "errors inject");
+  csr_write(REG_INJECT_LO, 0);
+  csr_write(REG_INJECT_HI, 32'h0000_0008);
+  spill(9, tiles[9], 0);
+  wait_idle(3000, "errors inject");
+  csr_write(REG_INJECT_HI, 32'h0000_0040);
+  spill(10, tiles[10], 0);
+  wait_idle(3000, "errors inject");
+  csr_write(REG_INJECT_HI, 0);
+  csr_write(REG_LIMIT1, 140);
+  spill(11, tiles[11], 1);
+  wait_idle(3000, "errors layer end");
+
+  // LIMIT drops in the next layer: a drop that would have moved to a 4 KiB line, a block that
+  // ends exactly at LIMIT, and a tile cut short while every block is over LIMIT
+  for (int i = 0; i < 9; i++) begin
+    spill(20 + i, (limit_words[i] == 32) ? codec::tile_random() : codec::tile_with_words(limit_words[i]), 0);
+  end
+  for (int b = 0; b < 4; b++) begin
+    u_spill.push_beat(codec::tile_beat(codec::tile_smooth(), b), 29, b, 0);
+  end
+  spill(30, codec::tile_smooth(), 0);
+  for (int i = 0; i < 12; i++) begin
+    request(i % 4, i);
+  end
+  request(0, 5);
+  request(2, 6);
+  request(3, 30);
+  wait_idle(5000, "errors reloads");
+  check_counters("errors first part", 1);
+
+  // malformed blocks behind entries written through TABLE_CMD into the reload context
+  scratch = block_address(0, 60000);
+  begin
+    tile_t block;
+    tile_t tile;
+    int length;
+    bit raw;
+    int position;
+
+    // records longer than the block
+    block = '0;
+    for (int k = 0; k < 2; k++) begin
+      block[8*34*k +: 16] = 16'h1FFE;
+    end
+    write_block(scratch, block, 2);
+    table_write(0, 100, {1'b0, 5'd1, 26'd60000});
+
+    // a run past row 32
+    block = '0;
+    block[15:0] = 16'h0002;
+    block[23:16] = 8'h01;
+    block[39:24] = 16'h003F;
+    write_block(scratch + 32 * 4, block, 2);
+    table_write(0, 101, {1'b0, 5'd1, 26'd60004});
+
+    // bytes after the 32nd row are ignored
+    tile = codec::tile_with_words(5);
+    codec::encode_tile(tile, block, length, raw);
+    for (int k = 5 * 32 - 8; k < 6 * 32; k++) begin
+      if (k >= 5 * 32 || block[8*k +: 8] == 0) begin
+        block[8*k +: 8] = 8'(random32());
+      end
+    end
+    write_block(scratch + 32 * 8, block, 6);
+    table_write(0, 102, {1'b0, 5'd5, 26'd60008});
+
+    // literal records with four zero codes decode as rows of zero deltas
+    block = '0;
+    position = 0;
+    for (int row = 0; row < 32; row++) begin
+      if (row % 3 == 0) begin
+        block[8*position +: 16] = 16'h0002;
+        block[8*(position + 2) +: 8] = 8'(random32() | 1);
+        position += 3;
+      end else begin
+        block[8*position +: 16] = 16'h0000;
+        position += 2;
+      end
+    end
+    write_block(scratch + 32 * 16, block, 3);
+    table_write(0, 103, {1'b0, 5'd2, 26'd60016});
+
+    // a header that starts in the last byte of the block
+    block = '0;
+    block[15:0] = 16'h0002;
+    block[23:16] = 8'h80;
+    for (int k = 0; k < 14; k++) begin
+      block[8*(3 + 2*k) +: 16] = 16'h0001;
+    end
+    block[8*31 +: 8] = 8'h01;
+    write_block(scratch + 32 * 20, block, 1);
+    table_write(0, 104, {1'b0, 5'd0, 26'd60020});
+
+    // a read error on the last beat only
+    tile = codec::tile_with_words(4);
+    codec::encode_tile(tile, block, length, raw);
+    write_block(scratch + 32 * 24, block, 4);
+    u_memory.add_error_range(scratch + 32 * 27, scratch + 32 * 27 + 31, RESP_SLVERR, 0);
+    table_write(0, 105, {1'b0, 5'd3, 26'd60024});
+
+    // a raw block
+    block = codec::tile_random();
+    write_block(scratch + 32 * 32, block, 32);
+    table_write(0, 106, {1'b1, 5'd31, 26'd60032});
+
+    // a valid bit cleared through TABLE_CMD 3
+    table_write(0, 107, {1'b0, 5'd0, 26'd60020});
+    csr_write(REG_TABLE_CMD, 3);
+  end
+  for (int i = 100; i <= 107; i++) begin
+    request(i % 4, i);
+  end
+  wait_idle(4000, "errors malformed blocks");
+
+  // injection through TABLE_CMD writes
+  csr_write(REG_TABLE_ADDR, 32'h0000_0000);
+  csr_write(REG_TABLE_CMD, 1);
+  csr_read(REG_TABLE_DATA, entry);
+  csr_check(REG_TABLE_INFO, "errors table read");
+  csr_write(REG_INJECT_LO, 32'h0020_0000);
+  table_write(0, 110, entry);
+  csr_write(REG_INJECT_LO, 32'h0000_0003);
+  table_write(0, 111, entry);
+  csr_write(REG_INJECT_LO, 0);
+  csr_write(REG_INJECT_HI, 32'h0000_007F);
+  table_write(0, 112, entry);
+  csr_write(REG_INJECT_HI, 32'h0000_0001);
+  table_write(0, 113, entry);
+
+  // syndrome 39 with odd parity is the first uncorrectable one, data bit 31 (position 38) the last
+  // correctable one
+  csr_write(REG_INJECT_HI, 32'h0000_0067);
+  table_write(0, 114, entry);
+  csr_write(REG_INJECT_HI, 0);
+  csr_write(REG_INJECT_LO, 32'h8000_0000);
+  table_write(0, 115, entry);
+  csr_write(REG_INJECT_LO, 0);
+  for (int i = 110; i <= 115; i++) begin
+    request(i % 4, i);
+  end
+  wait_idle(4000, "errors injected entries");
+  for (int i = 110; i <= 115; i++) begin
+    csr_write(REG_TABLE_ADDR, i);
+    csr_write(REG_TABLE_CMD, 1);
+    csr_check(REG_TABLE_DATA, "errors injected entry data");
+    csr_check(REG_TABLE_INFO, "errors injected entry info");
+  end
+  check_counters("errors", 1);
+endtask
+
+task automatic write_block(longint unsigned address, tile_t block, int words);
+  for (int k = 0; k < words; k++) begin
+    u_memory.write_word(address + 32 * k, block[256*k +: 256]);
+  end
+endtask
+
+task automatic table_write(int ctx, int tile, logic [31:0] entry);
+  csr_write(REG_TABLE_ADDR, {15'h0, 1'(ctx), 5'h00, 11'(tile)});
+  csr_write(REG_TABLE_DATA, entry);
+  csr_write(REG_TABLE_CMD, 2);
+endtask
+
+// RESPILL
+task automatic test_respill();
+  int indices [$];
+  int kinds [$];                         // 0 raw, 1 smooth
+  int errors [$];                        // write response to inject, or 0
+  int words [$];
+  int offsets [$];
+  int planned;
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 20;
+  u_memory.b_delay_max = 40;
+
+  indices = '{5, 5, 9, 9, 12, 12, 13, 13, 14, 14, 14, 15};
+  kinds = '{0, 1, 1, 0, 0, 1, 1, 0, 1, 0, 1, 1};
+  errors = '{0, 0, 0, 0, 0, 2, 2, 0, 0, 0, 0, 0};
+  for (int k = 0; k < 6; k++) begin
+    indices.push_back(20);
+    kinds.push_back(k % 2);
+    errors.push_back((k == 5) ? 3 : 0);
+  end
+  for (int k = 0; k < 6; k++) begin
+    indices.push_back(21);
+    kinds.push_back((k + 1) % 2);
+    errors.push_back((k < 5) ? 2 : 0);
+  end
+  foreach (kinds[i]) begin
+    words.push_back(kinds[i] == 0 ? 32 : 8);
+  end
+  words.push_back(8);
+  plan_offsets(words, LIMIT_LARGE, offsets);
+  foreach (errors[i]) begin
+    if (errors[i] != 0) begin
+      u_memory.add_error_range(block_address(0, offsets[i]), block_address(0, offsets[i]) + 31,
+                               2'(errors[i]), 1);
+    end
+  end
+
+  planned = indices.size();
+  foreach (indices[i]) begin
+    spill(indices[i], (kinds[i] == 0) ? codec::tile_random() : codec::tile_smooth(), 0);
+    if (i == 11) begin
+      // a later copy of tile 15 cut short: no copy of 15 may survive
+      for (int b = 0; b < 4; b++) begin
+        u_spill.push_beat(codec::tile_beat(codec::tile_smooth(), b), 15, b, 0);
+      end
+    end
+    if (i == 16 || i == 18) begin
+      // tiles cut short among failing writes retire without a write error
+      for (int b = 0; b < 3; b++) begin
+        u_spill.push_beat(codec::tile_beat(codec::tile_smooth(), b), 22, b, 0);
+      end
+    end
+  end
+  spill(30, codec::tile_smooth(), 1);
+  wait_spill_done();
+  foreach (indices[i]) begin
+    request(i % 4, indices[i]);
+  end
+  request(1, 30);
+  request(2, 15);
+  request(3, 22);
+  for (int i = 0; i < 8; i++) begin
+    spill(40 + i % 2, chance(50) ? codec::tile_random() : codec::tile_smooth(), i == 7);
+  end
+  wait_spill_done();
+  request(0, 40);
+  request(1, 41);
+  wait_idle(8000, "respill");
+  check_counters("respill", 0);
+endtask
+
+// ONE SLICE
+task automatic test_oneslice();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 128;
+  for (int i = 0; i < 32; i++) begin
+    spill(i, (i % 3 == 0) ? codec::tile_random() : (i % 3 == 1) ? codec::tile_smooth() :
+             codec::tile_with_words(random_range(1, 31)), i == 31);
+  end
+  wait_spill_accepted(8 * 32);
+  for (int k = 0; k < 64; k++) begin
+    request(2, random_below(32));
+  end
+  for (int i = 0; i < 16; i++) begin
+    spill(100 + i, codec::tile_smooth(), 0);
+  end
+  wait_idle(30000, "oneslice slice 2");
+  for (int k = 0; k < 24; k++) begin
+    request(0, 3 * random_below(11));
+  end
+  wait_idle(20000, "oneslice slice 0");
+  check_counters("oneslice", 0);
+endtask
+
+// BACKPRESSURE
+int kinds_4k [12] = '{31, 30, 17, 29, 31, 25, 9, 31, 30, 27, 31, 26};
+
+task automatic test_backpressure();
+  int count;
+  int slot;
+  count = 0;
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 40;
+  u_memory.awready_percent = 60;
+  u_memory.wready_percent = 70;
+  u_memory.arready_percent = 50;
+  u_memory.rvalid_percent = 70;
+  u_memory.b_delay_max = 20;
+  u_memory.r_interleave = 1;
+  u_reload.ready_percent = 40;
+  u_spill.gap_percent = 20;
+  u_request.gap_percent = 20;
+
+  for (int set = 0; set < SETS; set++) begin
+    for (int i = 0; i < vector_count(set); i++) begin
+      spill(count, vector_tile(set, i), 0);
+      count++;
+    end
+  end
+  foreach (kinds_4k[i]) begin
+    spill(count, codec::tile_with_words(kinds_4k[i]), 0);
+    count++;
+  end
+  spill(count, codec::tile_smooth(), 1);
+  count++;
+  wait_spill_accepted(8 * count);
+
+  for (int i = 0; i < count; i++) begin
+    request(random_below(4), i);
+    if (i % 16 == 5) begin
+      // two requests for one slot: the second waits for the first tile
+      slot = random_below(SLOTS);
+      u_request.push(slot, random_below(count));
+      u_request.push(slot, random_below(count));
+    end
+  end
+  for (int i = 0; i < 24; i++) begin
+    spill(500 + i, chance(30) ? codec::tile_random() : codec::tile_mixed(30, 8), 0);
+  end
+  wait_idle(60000, "backpressure");
+  if (u_scoreboard.boundary_moves == 0) begin
+    fail("backpressure: no block was moved to the next 4 KiB boundary");
+  end
+  if (u_scoreboard.slot_waits == 0) begin
+    fail("backpressure: no request was accepted for a busy slot");
+  end
+  note($sformatf("%0d blocks moved to a 4 KiB boundary, %0d requests accepted for a busy slot",
+                 u_scoreboard.boundary_moves, u_scoreboard.slot_waits));
+  check_counters("backpressure", 0);
+endtask
+
+// FRAMING
+task automatic test_framing();
+  tile_t tile;
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 16;
+  u_spill.gap_percent = 20;
+
+  // beats without a beat 0
+  tile = codec::tile_smooth();
+  for (int b = 3; b < 8; b++) begin
+    u_spill.push_beat(codec::tile_beat(tile, b), 40, b, 0);
+  end
+  spill(1, codec::tile_smooth(), 0);
+
+  // tile index change
+  tile = codec::tile_smooth();
+  for (int b = 0; b < 4; b++) begin
+    u_spill.push_beat(codec::tile_beat(tile, b), 2, b, b == 2);
+  end
+  u_spill.push_beat(codec::tile_beat(tile, 4), 3, 4, 0);
+
+  // beat 0 in the middle of a tile
+  tile = codec::tile_random();
+  for (int b = 0; b < 6; b++) begin
+    u_spill.push_beat(codec::tile_beat(tile, b), 4, b, 0);
+  end
+  spill(5, codec::tile_smooth(), 0);
+
+  // a repeated beat, then the rest of that tile
+  tile = codec::tile_smooth();
+  for (int b = 0; b < 3; b++) begin
+    u_spill.push_beat(codec::tile_beat(tile, b), 6, b, 0);
+  end
+  for (int b = 2; b < 8; b++) begin
+    u_spill.push_beat(codec::tile_beat(tile, b), 6, b, 0);
+  end
+
+  // a skipped beat
+  tile = codec::tile_smooth();
+  u_spill.push_beat(codec::tile_beat(tile, 0), 7, 0, 1);
+  u_spill.push_beat(codec::tile_beat(tile, 1), 7, 1, 0);
+  u_spill.push_beat(codec::tile_beat(tile, 3), 7, 3, 0);
+
+  // a complete tile, then a later copy cut short: no copy survives
+  spill(8, codec::tile_smooth(), 0);
+  tile = codec::tile_smooth();
+  for (int b = 0; b < 3; b++) begin
+    u_spill.push_beat(codec::tile_beat(tile, b), 8, b, 0);
+  end
+  spill(9, codec::tile_with_words(13), 0);
+
+  // beat 7 with another index
+  tile = codec::tile_smooth();
+  for (int b = 0; b < 7; b++) begin
+    u_spill.push_beat(codec::tile_beat(tile, b), 10, b, 0);
+  end
+  u_spill.push_beat(codec::tile_beat(tile, 7), 11, 7, 0);
+
+  // later tiles are not affected, and layer_end counts on beat 7 only
+  for (int i = 12; i < 22; i++) begin
+    tile = (i % 2 == 0) ? codec::tile_smooth() : codec::tile_with_words(random_range(1, 32));
+    for (int b = 0; b < 8; b++) begin
+      u_spill.push_beat(codec::tile_beat(tile, b), i, b, (b == 7) ? (i == 21) : chance(50));
+    end
+  end
+  wait_spill_done();
+  for (int i = 0; i < 23; i++) begin
+    request(i % 4, i);
+  end
+  request(1, 40);
+  wait_idle(8000, "framing");
+  check_counters("framing", 0);
+endtask
+
+// REGISTERS
+task automatic test_registers();
+  logic [11:0] read_write [12] = '{REG_BASE0_LO, REG_BASE0_HI, REG_LIMIT0, REG_BASE1_LO,
+                                   REG_BASE1_HI, REG_LIMIT1, REG_TABLE_ADDR, REG_TABLE_DATA,
+                                   REG_INJECT_LO, REG_INJECT_HI, REG_LIMIT0, REG_TABLE_ADDR};
+  logic [11:0] unmapped [10] = '{12'h008, 12'h00C, 12'h01C, 12'h030, 12'h068, 12'h07C, 12'h098,
+                                 12'h100, 12'h800, 12'hFFC};
+  word_t secded_lines [$];
+  logic [31:0] data;
+  csr_result_t result;
+  power_up();
+
+  // identity and reset values
+  csr_check(REG_ID, "registers ID");
+  csr_check(12'h003, "registers ID with low address bits");
+  csr_check(REG_STATUS, "registers STATUS after reset");
+  for (int i = 0; i < 12; i++) begin
+    csr_check(read_write[i], "registers reset value");
+  end
+  for (int i = 0; i < COUNTERS; i++) begin
+    csr_check(REG_SPILL_TILES + 12'(4 * i), "registers counter after reset");
+  end
+
+  // writable bits
+  for (int i = 0; i < 12; i++) begin
+    csr_write(read_write[i], 32'hFFFF_FFFF);
+    csr_check(read_write[i], "registers all ones");
+    csr_write(read_write[i] | 12'(i % 4), random32());
+    csr_check(read_write[i], "registers random value");
+  end
+  csr_write(REG_INJECT_LO, 0);
+  csr_write(REG_INJECT_HI, 0);
+
+  // read-only and unmapped addresses
+  csr_write(REG_ID, 32'h1234_5678);
+  csr_write(REG_STATUS, 32'hFFFF_FFFF);
+  csr_write(REG_TABLE_INFO, 32'hFFFF_FFFF);
+  csr_check(REG_ID, "registers ID after a write");
+  csr_check(REG_STATUS, "registers STATUS after a write");
+  for (int i = 0; i < 10; i++) begin
+    csr_write(unmapped[i], 32'hFFFF_FFFF);
+    csr_check(unmapped[i], "registers unmapped address");
+  end
+  for (int i = 0; i < 12; i++) begin
+    csr_check(read_write[i], "registers after writes elsewhere");
+  end
+
+  // counters count, hold on read and clear on write
+  configure(LIMIT_LARGE, 20);
+  for (int i = 0; i < 6; i++) begin
+    spill(i, codec::tile_smooth(), i == 5);
+  end
+  u_spill.push_beat('0, 7, 4, 0);
+  wait_idle(3000, "registers spill");
+  for (int i = 0; i < 5; i++) begin
+    spill(i, codec::tile_smooth(), 0);
+  end
+  for (int i = 0; i < 8; i++) begin
+    request(i % 4, i);
+  end
+  wait_idle(4000, "registers reload");
+  check_counters("registers counters", 0);
+  check_counters("registers counters read twice", 1);
+  check_counters("registers counters after clearing", 0);
+
+  // table access and the check bits of the code
+  if (codec::read_words({vector_path, "/secded.memh"}, secded_lines) > 0) begin
+    for (int i = 0; i < 16; i++) begin
+      int tile;
+      tile = 300 + i;
+      table_write(i % 2, tile, secded_lines[i][31:0]);
+      csr_write(REG_TABLE_CMD, 1);
+      csr_check(REG_TABLE_DATA, "registers table data");
+      csr_check(REG_TABLE_INFO, "registers table info");
+      csr_read(REG_TABLE_INFO, data);
+      if (data[6:0] != secded_lines[i][38:32]) begin
+        fail($sformatf("registers: check bits %h for data %h, secded.memh has %h", data[6:0],
+                       secded_lines[i][31:0], secded_lines[i][38:32]));
+      end
+    end
+  end
+  for (int i = 0; i < 8; i++) begin
+    logic [31:0] mask_low;
+    logic [6:0] mask_high;
+    mask_low = (i < 4) ? (32'h1 << random_below(32)) : ((32'h1 << random_below(16)) | (32'h1 << (16 + random_below(16))));
+    mask_high = (i % 4 == 3) ? 7'(random32()) : 7'h0;
+    csr_write(REG_INJECT_LO, mask_low);
+    csr_write(REG_INJECT_HI, {25'h0, mask_high});
+    table_write(1, 320 + i, random32());
+    csr_write(REG_INJECT_LO, 0);
+    csr_write(REG_INJECT_HI, 0);
+    csr_write(REG_TABLE_CMD, 1);
+    csr_check(REG_TABLE_DATA, "registers injected data");
+    csr_check(REG_TABLE_INFO, "registers injected info");
+    csr_write(REG_TABLE_CMD, 3);
+    csr_write(REG_TABLE_CMD, 1);
+    csr_check(REG_TABLE_INFO, "registers cleared entry");
+  end
+
+  // STATUS while a layer change waits for write responses
+  csr_write(REG_LIMIT0, LIMIT_LARGE);
+  csr_write(REG_LIMIT1, LIMIT_LARGE);
+  u_memory.b_hold = 1;
+  spill(50, codec::tile_smooth(), 1);
+  wait_spill_done();
+  cycles(40);
+  csr_read(REG_STATUS, data);
+  if (data != 32'h0000_0002 + 32'(u_scoreboard.layer % 2 == 0)) begin
+    fail($sformatf("registers: STATUS reads %h while a layer change waits", data));
+  end
+  u_memory.b_hold = 0;
+  wait_idle(3000, "registers layer change");
+  csr_check(REG_STATUS, "registers STATUS after the layer change");
+
+  // a TABLE_CMD write racing a codec update of the same entry
+  for (int round = 0; round < 24; round++) begin
+    race_round(round);
+  end
+  check_counters("registers after races", 0);
+endtask
+
+// One codec table update of tile 60 against one TABLE_CMD access of the same entry, the access
+// starting at a sweep of offsets around the write response.
+task automatic race_round(int round);
+  csr_result_t result;
+  logic [31:0] written;
+  logic [31:0] previous_entry;
+  logic [31:0] codec_entry;
+  logic [31:0] data;
+  logic [31:0] info;
+  int ctx;
+  int dispatch;
+  bit read_access;
+  bit failing;
+  bit previous_valid;
+  ctx = u_scoreboard.layer % 2;
+  written = {1'b0, 5'd3, 26'(70000 + round)};
+  read_access = round % 3 == 2;
+  failing = round % 4 == 1;
+  csr_write(REG_TABLE_ADDR, {15'h0, 1'(ctx), 5'h00, 11'd60});
+  csr_write(REG_TABLE_CMD, 1);
+  csr_read(REG_TABLE_DATA, previous_entry);
+  csr_read(REG_TABLE_INFO, info);
+  previous_valid = info[8];
+  csr_write(REG_TABLE_DATA, written);
+  u_memory.clear_error_ranges();
+  if (failing) begin
+    u_memory.add_error_range(0, 64'hFF_FFFF_FFFF, RESP_SLVERR, 1);
+  end
+  u_memory.b_hold = 1;
+  spill(60, codec::tile_smooth(), 0);
+  wait_spill_done();
+  while (u_memory.b_queue[0].size() + u_memory.b_queue[1].size() + u_memory.b_queue[2].size() +
+         u_memory.b_queue[3].size() == 0) begin
+    @(posedge core_clk);
+  end
+  cycles(4);
+  if (round % 2 == 0) begin
+    u_csr.start(1, REG_TABLE_CMD, read_access ? 1 : 2);
+    cycles(round);
+    u_memory.b_hold = 0;
+  end else begin
+    u_memory.b_hold = 0;
+    cycles(round);
+    u_csr.start(1, REG_TABLE_CMD, read_access ? 1 : 2);
+  end
+  u_csr.wait_result(result);
+  wait_idle(3000, "registers race");
+  u_memory.clear_error_ranges();
+  dispatch = u_scoreboard.last_dispatch_of(60);
+  codec_entry = {1'b0, 5'd7, 26'(u_scoreboard.dispatched[dispatch].offset)};
+
+  if (read_access) begin
+    // the read returns the entry before or after the update, whole
+    csr_read(REG_TABLE_DATA, data);
+    csr_read(REG_TABLE_INFO, info);
+    if (!(data == previous_entry && info[8] == previous_valid) && !(failing && data == previous_entry && !info[8]) &&
+        !(!failing && data == codec_entry && info[8])) begin
+      fail($sformatf("registers: TABLE_CMD read racing a codec update returns %h (valid %0d); before %h (valid %0d), update %h",
+                     data, info[8], previous_entry, previous_valid, failing ? previous_entry : codec_entry));
+    end else if (result.request_time > last_b_time + 200.0 * core_period &&
+                 !(failing ? !info[8] : data == codec_entry)) begin
+      fail("registers: a TABLE_CMD read long after a codec update returns the entry before it");
+    end
+    shadow_table_data = data;
+    shadow_table_info = info;
+    shadow_table_known = 1;
+  end else begin
+    check_race_outcome(ctx, written, codec_entry, dispatch, failing, result);
+  end
+endtask
+
+// The codec update and the register write are each whole, and the later one stands.
+task automatic check_race_outcome(int ctx, logic [31:0] written, logic [31:0] codec_entry,
+                                  int dispatch, bit failing, csr_result_t result);
+  logic [31:0] data;
+  logic [31:0] info;
+  bit register_last;
+  bit codec_last;
+  csr_write(REG_TABLE_CMD, 1);
+  csr_read(REG_TABLE_DATA, data);
+  csr_read(REG_TABLE_INFO, info);
+  register_last = info[8] && data == written;
+  codec_last = failing ? (!info[8] && data == written) : (info[8] && data == codec_entry);
+  if (!register_last && !codec_last) begin
+    fail($sformatf("registers: entry %h (valid %0d) after a TABLE_CMD write of %h raced a codec update of %h",
+                   data, info[8], written, failing ? written : codec_entry));
+  end else if (codec_last && result.request_time > last_b_time + 200.0 * core_period) begin
+    fail("registers: a codec update overwrote a TABLE_CMD write made long after it");
+  end else if (register_last && result.ack_time < last_b_time) begin
+    fail("registers: a TABLE_CMD write acknowledged before the write response was not overwritten by the codec update");
+  end
+  u_scoreboard.force_table_entry(ctx, 60, info[8], {info[6:0], data},
+                                 (info[8] && data == codec_entry) ? dispatch : -1);
+  shadow_table_data = data;
+  shadow_table_info = info;
+  shadow_table_known = 1;
+endtask
+
+// FOUR-STATE CHECK
+// A short run for the four-state simulator: every control output known after reset.
+task automatic test_xcheck();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 8;
+  for (int i = 0; i < 8; i++) begin
+    spill(i, (i % 2 == 0) ? codec::tile_smooth() : codec::tile_with_words(random_range(1, 32)), i == 7);
+  end
+  wait_spill_accepted(64);
+  for (int i = 0; i < 10; i++) begin
+    request(i % 4, i);
+  end
+  wait_idle(4000, "xcheck");
+  check_counters("xcheck", 0);
+endtask
