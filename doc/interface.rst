@@ -313,7 +313,7 @@ Reload
 Requests
 ~~~~~~~~
 
-A request names a slot (five bits, slice and slot within the slice) and a tile index. A slot is busy from the acceptance of a request into it until the last beat of its tile has been transferred on the reload stream. A request for a busy slot waits, and requests behind it wait too.
+A request names a slot (five bits, slice and slot within the slice) and a tile index. A slot is busy from the acceptance of a request into it until the last beat of its tile has been transferred on the reload stream. A request for a busy slot may be accepted at the port, and then waits there until the slot is free, with the requests behind it. A request accepted in the cycle in which its slot's last beat is transferred also waits for that beat.
 
 Each accepted request reads the tile's entry from the reload context.
 
@@ -360,7 +360,7 @@ Registers live in the ``core_clk`` domain. An access therefore completes only wh
    * - 0x004
      - STATUS
      - RO
-     - bit 0 spill context number, bit 1 layer change waiting
+     - bit 0 spill context number, bit 1 high from the acceptance of the layer-end tile's last beat until the swap
    * - 0x010
      - BASE0_LO
      - RW
@@ -476,13 +476,13 @@ Each reset is synchronised in its own clock domain by two flops, assertion and r
 
 The SRAM contents are kept, and the valid vectors make them unreachable.
 
-From the second rising edge of ``core_clk`` after ``core_rst_n`` falls until the codec has left reset, ``npu_spill_ready``, ``npu_req_ready``, ``npu_reload_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid`` and ``axi_rready`` are low. They fall at a clock edge, never between edges, so the NPU can sample them flop to flop. A transfer accepted before that edge is taken by logic that is still running, and is then lost with the rest of the codec's state. The codec leaves reset at most six ``core_clk`` cycles after ``core_rst_n`` rises, and a transfer offered in the first cycle after the rise waits for ready.
+From the second rising edge of ``core_clk`` after ``core_rst_n`` falls until the codec has left reset, ``npu_spill_ready``, ``npu_req_ready``, ``npu_reload_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid`` and ``axi_rready`` are low. They fall at a clock edge, never between edges, so the NPU can sample them flop to flop. A transfer accepted before that edge is taken by logic that is still running, and is then lost with the rest of the codec's state. The codec leaves reset, and ``npu_spill_ready`` and ``npu_req_ready`` may rise, no later than the eighth rising edge of ``core_clk`` after ``core_rst_n`` rises. A transfer offered in the first cycle after the rise waits for ready.
 
 The NoC's AXI4 port must be reset with ``core_rst_n``, because an AXI4 burst cannot be abandoned. Likewise ``csr_ack`` is low from the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls until the front end has left reset.
 
 A reset of one domain alone has these outcomes.
 
-* ``core_rst_n`` alone: a register access in progress is held and completes after the codec leaves reset, against the reset register values. Because the request may have been performed once before the reset, an access may take effect twice, which no register's behaviour depends on.
+* ``core_rst_n`` alone: a register access in progress is held and completes after the codec leaves reset, against the reset register values. An access whose acknowledge was already crossing when the reset began may complete during the reset. Because the request may have been performed once before the reset, an access may take effect twice, which no register's behaviour depends on.
 * ``reg_rst_n`` alone: the codec keeps running. An access in progress is abandoned by the front end, and a request that is still high after the reset is taken as a new access. The front end starts a new access only once the codec has finished the old one.
 
 Slice boundary
