@@ -114,3 +114,6 @@ Later architecture changes
    * - Port outputs held low from a synchronised reset, on the AXI4 port too
      - Case C6. The NoC port is reset with ``core_rst_n`` and ignores its inputs in reset, so the two cycles before the outputs fall carry no transfer.
      - ``test=resets``
+   * - Reload FIFO of nine beats in place of six
+     - The slice answers a pull five cycles after the top sends it, so a pull and its beat are nine cycles apart at the top. With six beats of space the top could keep only six pulls in flight, and the reload stream would run at two thirds of its rate.
+     - ``test=workload`` figure ``reload_tile_cycles``

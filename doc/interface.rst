@@ -452,7 +452,7 @@ Registers live in the ``core_clk`` domain. An access therefore completes only wh
 
 A TABLE_CMD read counts in no ECC counter, and after an uncorrectable read TABLE_DATA holds the stored data as it is.
 
-RW registers reset to zero, so LIMIT0 and LIMIT1 drop every block until software sets them. RC counters are 32 bits, read as they are, stop at all ones, and clear on any write. Other addresses read zero and ignore writes. A TABLE_CMD access is acknowledged after the SRAM access is done. The INJECT mask applies while it is not zero, to table writes by the codec and by TABLE_CMD alike.
+RW registers reset to zero, so LIMIT0 and LIMIT1 drop every block until software sets them. RC counters are 32 bits, read as they are, stop at all ones, and clear on any write. A clear in the same cycle as an event wins, and that event is not counted. Other addresses read zero and ignore writes. A TABLE_CMD access is acknowledged after the SRAM access is done. The INJECT mask applies while it is not zero, to table writes by the codec and by TABLE_CMD alike.
 
 A register access and a codec table update can meet on one entry. The SRAM serves codec updates first, so a TABLE_CMD write in the same cycle as an update of the same entry is written after it and stands. A TABLE_CMD read in that cycle returns the updated entry.
 

@@ -60,7 +60,7 @@ Top
 ---
 
 * Spill port and dispatch in the south band, next to the NPU pins.
-* Reload FIFO of six beats behind the reload pins, with a registered and replicated read side so that ``npu_reload_ready`` loads only a few flops.
+* Reload FIFO of nine beats behind the reload pins, which covers the nine cycles between a pull and its beat, with a registered and replicated read side so that ``npu_reload_ready`` loads only a few flops.
 * Size table in two ``fakeram7_2048x39``, one per context, with a 2048-bit valid vector per context in flops. The spill context takes updates while the reload context serves lookups, so the two never compete for one SRAM.
 * Write engine, read engine and AXI4 port registers in the north-east corner.
 * Register front end, register file and reset synchronisers by the west edge.
@@ -135,7 +135,7 @@ Budgets
      - input buffer 12,288, reload input 4,096, staging write buffers, unpacker window and pipeline
    * - top flops
      - about 15,000
-     - valid vectors 4,096, reload FIFO 6,200, skid buffer and port registers
+     - valid vectors 4,096, reload FIFO 9,400, skid buffer and port registers
    * - NPU stream ports
      - 320 ps in and out (390 ps in the revision)
      - requirements; the base is closed to 390 ps already
