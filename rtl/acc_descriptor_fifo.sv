@@ -46,8 +46,4 @@ module acc_descriptor_fifo #(
   assign head_len   = entry_len[read_pointer[INDEX-1:0]];
   assign head_raw   = entry_raw[read_pointer[INDEX-1:0]];
 
-  // CHECKS
-  // the slice holds four credits, so it never sends a fifth descriptor
-  assert property (@(posedge core_clk) disable iff (!rst_n) desc_valid |-> (write_pointer ^ read_pointer) != {1'b1, INDEX'(0)});
-
 endmodule

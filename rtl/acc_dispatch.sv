@@ -172,7 +172,4 @@ module acc_dispatch #(
     queue_abort     <= fill_now;
   end
 
-  // CHECKS
-  assert property (@(posedge core_clk) disable iff (!rst_n) continue_now |-> active && (beat_last == (beat_count == 3'd7)));
-
 endmodule

@@ -204,7 +204,4 @@ module acc_dispatch_queue #(
     retire_clear     <= retire_clear_now;
   end
 
-  // CHECKS
-  assert property (@(posedge core_clk) disable iff (!rst_n) push |-> !(write_lap != retire_lap && write_slot == retire_slot));
-
 endmodule

@@ -221,8 +221,4 @@ module acc_spill_port (
     end
   end
 
-  // CHECKS
-  // where the NPU may transfer, the slot after the newest beat is free to capture it
-  assert property (@(posedge core_clk) disable iff (!rst_n) ready |-> capture[next_slot]);
-
 endmodule

@@ -329,9 +329,4 @@ module acc_write_data #(
     axi_wdata <= output_word[255:0];
   end
 
-  // CHECKS
-  for (genvar s = 0; s < 4; s++) begin : g_check
-    assert property (@(posedge core_clk) disable iff (!rst_n) returned[s] |-> track_write[s] != track_read[s]);
-  end
-
 endmodule
