@@ -1,0 +1,91 @@
+CHECK_DIR := $(BUILD)/checks
+CLOCK_CORNERS := slow fast typical
+TIMING_CORNERS := slow fast
+TIMING_MODES := func shift
+
+.PHONY: checks check-clock-tree check-flat-timing check-vt check-scan
+.PHONY: $(foreach level,$(LEVELS),check-clock-tree-$(level) check-flat-timing-$(level) check-vt-$(level) check-scan-$(level) check-floorplan-$(level))
+
+checks: check-clock-tree check-flat-timing check-vt check-scan $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# FINAL VIEWS
+# Each level's final netlist, and its parasitics by corner. The timing checks read the top flat, with the slice's
+# views under each slice instance.
+final_netlist = $(BUILD)/$(1)/6_final.v
+
+# TIMING SESSIONS
+# $(call timing_sessions,SCRIPT,LEVEL,CORNERS,MODES,NAME) loads one corner and one mode a session, runs every
+# session even after a failure so that all figures are written, and fails at the end.
+define timing_sessions
+@mkdir -p $(CHECK_DIR); failed=0; \
+for corner in $(3); do \
+  for mode in $(4); do \
+    log=$(CHECK_DIR)/$(2).$$$$mode.$$$$corner.$(5).log; \
+    env LEVEL=$(2) CORNER=$$$$corner MODE=$$$$mode BUILD=$(BUILD) CHECK_OUT=$(CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+      sta -no_splash -exit -threads $(THREADS) signoff/checks/$(1) > $$$$log 2>&1 || failed=1; \
+    grep -h -E '^(CLOCK TREE|FLAT TIMING|  (earliest|latest|flops|SRAMs|fail:))' $$$$log || tail -5 $$$$log; \
+  done; \
+done; \
+exit $$$$failed
+endef
+
+define timing_rules
+check-clock-tree-$(1):
+	$(call timing_sessions,clock_tree.tcl,$(1),$(CLOCK_CORNERS),func,clock_tree)
+
+check-flat-timing-$(1):
+	$(call timing_sessions,flat_timing.tcl,$(1),$(TIMING_CORNERS),$(TIMING_MODES),flat_timing)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call timing_rules,$(level))))
+
+# CLOCK TREE
+# Insertion delay and skew over every flop and SRAM clock pin, at every corner.
+check-clock-tree: $(foreach level,$(LEVELS),check-clock-tree-$(level))
+
+# FLAT TIMING
+# Setup and hold across the hierarchy; the slice's own run serves as a trial of the script.
+check-flat-timing: check-flat-timing-acc_top
+
+# THRESHOLD MIX
+# The top counts its own cells and every slice's.
+check-vt: $(foreach level,$(LEVELS),check-vt-$(level))
+
+check-vt-acc_slice:
+	python3 signoff/checks/vt_mix.py $(call final_netlist,acc_slice)
+
+check-vt-acc_top:
+	python3 signoff/checks/vt_mix.py $(call final_netlist,acc_top) $(call final_netlist,acc_slice)
+
+# SCAN SHIFT
+# Every chain of the routed netlist flushed at 100 MHz. At the top, chains 0 to 31 run through the slices.
+check-scan: $(foreach level,$(LEVELS),check-scan-$(level))
+
+check-scan-acc_slice:
+	python3 signoff/checks/scan_shift/scan_shift.py --level acc_slice \
+	  --netlist $(call final_netlist,acc_slice) \
+	  --chains $(BUILD)/acc_slice/scan_chains.tsv \
+	  --clock core_clk --high scan_en core_rst_n \
+	  --models sim/fakeram7_64x256.sv \
+	  --platform $(PLATFORM_DIR) --threads $(THREADS) --out $(CHECK_DIR)/scan_shift/acc_slice
+
+check-scan-acc_top:
+	python3 signoff/checks/scan_shift/scan_shift.py --level acc_top \
+	  --netlist $(call final_netlist,acc_top) $(call final_netlist,acc_slice) \
+	  --chains $(BUILD)/acc_top/scan_chains.tsv \
+	  --slice-chains $(BUILD)/acc_slice/scan_chains.tsv --slices 4 \
+	  --clock core_clk reg_clk --high scan_en scan_mode core_rst_n reg_rst_n \
+	  --models sim/fakeram7_64x256.sv sim/fakeram7_2048x39.sv \
+	  --platform $(PLATFORM_DIR) --threads $(THREADS) --out $(CHECK_DIR)/scan_shift/acc_top
+
+# FLOORPLAN
+# The placed design and the flow's settings against the floorplan targets of each level.
+define floorplan_rules
+check-floorplan-$(1):
+	python3 signoff/checks/floorplan.py --target signoff/checks/$(1).floorplan.toml \
+	  --def $(BUILD)/$(1)/$(FILE_place).def \
+	  --lef $(CELL_LEF) $(MACRO_LEF_$(1)) $(if $(filter acc_top,$(1)),$(BUILD)/acc_slice/acc_slice.lef) \
+	  --settings flow/common.tcl flow/$(1)/floorplan.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call floorplan_rules,$(level))))
