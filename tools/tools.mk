@@ -1,0 +1,82 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# SYNTHESIS
+# $(call synthesize,LEVEL) writes the netlist, its stages and the reports into $(BUILD)/LEVEL.
+SYNTH_EFFORT ?= high
+
+define synthesize
+env TMPDIR=/tmp THREADS=$(THREADS) \
+  SYNTH_TOP=$(TOP_$(1)) \
+  SYNTH_OUT=$(BUILD)/$(1) \
+  SYNTH_RTL="$(RTL_$(1))" \
+  SYNTH_PARAMETERS="$(PARAMETERS_$(1))" \
+  SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+  SYNTH_RESETS="$(RESETS_$(1))" \
+  SYNTH_SDC=$(SDC_FUNC_$(1)) \
+  SYNTH_LIBERTY="$(LIBERTY_SLOW)" \
+  SYNTH_MACRO_LIBERTY="$(MACRO_LIBERTY_SLOW_$(1))" \
+  SYNTH_TECH_LEF=$(TECH_LEF) \
+  SYNTH_CELL_LEF="$(CELL_LEF) $(MACRO_LEF_$(1))" \
+  SYNTH_WIRE_RC=$(PLATFORM_DIR)/setRC.tcl \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  $(SYNTH) tools/synth.tcl > $(BUILD)/$(1)/1_synth.log 2>&1
+endef
+
+# RTL LINT
+# The kit cells and SRAMs that the wrappers instantiate are read from their models, as trusted sources.
+define lint
+$(SYNTH) lint --rules chip $(foreach model,$(LINT_MODELS),--ours $(model)) $(foreach top,$(LINT_TOPS),--top $(top)) $(RTL_LINT)
+endef
+
+# PLACE AND ROUTE
+# $(call place_and_route,LEVEL,STAGE) runs flow/LEVEL/STAGE.tcl with the level's files in the environment.
+define place_and_route
+env LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(STAGE_HOOKS) \
+  NETLIST=$(BUILD)/$(1)/1_synth.v \
+  SDC=$(SDC_FUNC_$(1)) \
+  SHIFT_SDC=$(SDC_SHIFT_$(1)) \
+  IN=$(if $(filter-out synth,$(PREVIOUS_$(2))),$(BUILD)/$(1)/$(FILE_$(PREVIOUS_$(2))).odb) \
+  OUT=$(BUILD)/$(1) \
+  $(PNR) -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1)/$(FILE_$(2)).log flow/$(1)/$(2).tcl > /dev/null
+endef
+
+# EQUIVALENCE
+# $(call layout_netlist,DATABASE,NETLIST) writes a layout database out as Verilog for the checker.
+define layout_netlist
+mkdir -p $(dir $(2))
+printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl
+$(PNR) -threads $(THREADS) -no_splash -exit -log $(2).log $(2).tcl > /dev/null
+endef
+
+# $(call equivalence,LEVEL,NETLIST,FOLDER) proves NETLIST against the RTL of LEVEL in FOLDER. The checker refuses
+# paths through symbolic links and inputs in its own folder, so it runs in the real folder and reads its inputs
+# from a folder below. The scan outputs come off both designs, since the RTL ties them low, and the scan controls
+# are held low.
+define equivalence
+rm -rf $(3)/in $(3)/job.yaml $(3)/eq.log
+mkdir -p $(3)/in
+env TMPDIR=/tmp $(SYNTH) ref --top $(TOP_$(1)) \
+  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
+  $(foreach parameter,$(PARAMETERS_$(1)),-G $(parameter)) \
+  $(foreach lib,$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW_$(1)),--lib $(lib)) \
+  --remove-port scan_out --findings $(3)/in/findings.txt \
+  -o $(3)/in/reference.v $(RTL_$(1)) > $(3)/reference.log 2>&1 \
+  || { tail -20 $(3)/reference.log; exit 1; }
+perl -0pe 's{^(module\s+\S+\s*\()([^;]*)\);}{my ($$h, $$p) = ($$1, $$2); $$p =~ s/\s*\bscan_out\b\s*,?//; $$p =~ s/,\s*$$//; "$$h$$p);"}me; s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
+  $(2) > $(3)/in/netlist.v
+sed -e 's|@TOP@|$(TOP_$(1))|g' \
+  -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW_$(1)),'$(lib)'))|" \
+  -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(CLOCKS_$(1)))|' \
+  -e 's|@CONSTANTS@|$(subst |, ,$(subst $(space),$(comma)|,$(foreach name,$(SCAN_CONTROLS_$(1)),$(name):|0)))|' \
+  -e 's|@CONTROL_RULE@|$(if $(word 2,$(CLOCKS_$(1))),off,on)|' \
+  -e 's|@STAGES@|$(realpath $(BUILD))/$(1)/1_synth.stages|' \
+  -e 's|@THREADS@|$(THREADS)|' \
+  tools/eqcheck/job.yaml > $(3)/job.yaml
+cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml > eq.log 2>&1 || { tail -40 eq.log; exit 1; }
+endef
+
+space := $(empty) $(empty)
+comma := ,
