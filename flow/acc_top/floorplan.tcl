@@ -1,0 +1,130 @@
+set level acc_top
+source [file join [file dirname [info script]] .. common.tcl]
+
+read_verilog [setting NETLIST [file join $out_dir 1_synth.v]]
+link_design $level
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# BLOCKS BY ROLE
+set slices {}
+set tables {}
+foreach inst [$block getInsts] {
+    switch -glob [[$inst getMaster] getName] {
+        acc_slice { lappend slices [$inst getName] }
+        fakeram7_2048x39 { lappend tables [$inst getName] }
+    }
+}
+set slices [lsort -dictionary $slices]
+set tables [lsort -dictionary $tables]
+if {[llength $slices] != 4 || [llength $tables] != 2} {
+    error "expected four slices and two table SRAMs, found $slices and $tables"
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+lassign [master_size acc_slice] slice_width slice_height
+lassign [master_size fakeram7_2048x39] table_width table_height
+
+# OUTLINE
+# The slices stand in a row with plain channels between them, which must stay under 10 um.
+set channel [snap 8.0 $x_step]
+set side [snap 10.0 $x_step]
+set die_width [expr {2 * $side + 4 * $slice_width + 3 * $channel}]
+set die_height [snap [expr {$die_width / 2}] 0.001]
+
+# The south band carries the spill bus out to all four slices and the reload bus back, each net across about
+# three quarters of the die. Its height gives those nets 62% of the M4 and M6 tracks.
+set stream_nets [expr {[llength [get_ports npu_spill_data*]] + [llength [get_ports npu_reload_data*]]}]
+set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
+set south_band [snap_up [expr {$stream_nets / ($tracks_per_um * 0.62)}] $y_step]
+set slice_y $south_band
+set slice_top [expr {$slice_y + $slice_height}]
+if {$slice_top + $table_height + 2 * $y_step > $die_height} {
+    error "the north band ([expr {$die_height - $slice_top}] um) has no room for the table SRAMs"
+}
+puts [format "die %.3f x %.3f um, south band %.2f um, north band %.2f um" \
+    $die_width $die_height $south_band [expr {$die_height - $slice_top}]]
+
+set margin_x $x_step
+set margin_y [expr {2 * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SLICES
+set index 0
+foreach name $slices {
+    set x [expr {$side + $index * ($slice_width + $channel)}]
+    place_macro -macro_name $name -location [list $x $slice_y] -orientation R0
+    incr index
+}
+
+# TABLE SRAMS
+# The pair faces each other over the central channel, through which requests come up from the south band.
+# The table logic sits between them, the AXI engines east of them below the AXI pins.
+set centre [expr {$die_width / 2}]
+set table_gap [snap 40.0 $x_step]
+set table_y [snap_up [expr {$slice_top + $y_step}] $y_step]
+place_macro -macro_name [lindex $tables 0] -orientation MY \
+    -location [list [snap [expr {$centre - $table_gap / 2 - $table_width}] $site_width] $table_y]
+place_macro -macro_name [lindex $tables 1] -orientation R0 \
+    -location [list [snap [expr {$centre + $table_gap / 2}] $site_width] $table_y]
+
+# ROWS AND TAPS
+# Channels and the side strips beside the slices would hold rows too short to reach a tap, so rows narrower
+# than 14 um are dropped and the slice band holds no cells.
+tapcell -distance 20 -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x [expr {2 * $x_step}] -halo_width_y [expr {4 * $row_height}] -row_min_width 14
+
+# PINS
+# NPU streams along the south edge, spill and reload bits in pairs, with the control in the middle below the
+# central channel.
+set edge_begin [expr {$margin_x + 2.0}]
+set south_data [interleave [bus_bits npu_spill_data] [bus_bits npu_reload_data]]
+set south_half [expr {[llength $south_data] / 2}]
+set south_control [lsort -dictionary [lmap port [get_ports npu_*] {
+    set name [get_full_name $port]
+    if {[string match *_data\\\[* $name]} continue
+    set name
+}]]
+set south [concat [lrange $south_data 0 $south_half-1] $south_control [lrange $south_data $south_half end]]
+place_edge_pins $south bottom $edge_begin [expr {$die_width - $edge_begin}] {M3 M5}
+
+# AXI on the east half of the north edge: the address and response channels first, next to the table, then
+# write and read data in pairs out to the north-east corner.
+set axi_data [interleave [bus_bits axi_wdata] [bus_bits axi_rdata]]
+set axi_control [concat \
+    [lsort -dictionary [lmap port [get_ports {axi_ar* axi_r*}] {
+        set name [get_full_name $port]
+        if {[string match axi_rdata* $name]} continue
+        set name
+    }]] \
+    [lsort -dictionary [lmap port [get_ports {axi_aw* axi_w* axi_b*}] {
+        set name [get_full_name $port]
+        if {[string match axi_wdata* $name]} continue
+        set name
+    }]]]
+place_edge_pins [concat $axi_control $axi_data] top $centre [expr {$die_width - $edge_begin}] {M3 M5}
+
+# West edge over the north band: the core clock lowest, level with the trunk above the slices, then the
+# reset, scan, and the register port with its own clock and reset.
+set west_control [lsort -dictionary [lmap port [get_ports {scan_* core_rst_n}] { get_full_name $port }]]
+set west_register [concat reg_clk reg_rst_n [lsort -dictionary [lmap port [get_ports csr_*] { get_full_name $port }]]]
+place_edge_pins [concat core_clk $west_control $west_register] left \
+    [expr {$slice_top + $y_step}] [expr {$die_height - $margin_y - 2.0}] {M4 M6}
+
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        error "port [$bterm getName] has no pin"
+    }
+}
+
+hook POST_FLOORPLAN_TCL
+
+write_stage 2_1_floorplan
