@@ -161,3 +161,49 @@ rtl-lint:
 signoff: signoff-acc_slice signoff-acc_top
 
 FORCE:
+
+include signoff/checks/checks.mk
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, so one landing shows all that is broken. The top is taken as far as it
+# has been taken by hand: placement, until it first routes.
+CI_STEPS := model bench-acc_top bench-acc_slice flow-acc_slice gate-acc_slice floorplan-acc_slice early-acc_slice \
+  flow-acc_top gate-acc_top floorplan-acc_top early-acc_top equivalence-acc_slice
+CI_STAGE_acc_slice := route
+CI_STAGE_acc_top := place
+CI_REPORT_route := 5_route
+CI_REPORT_place := 3_place
+
+.PHONY: ci $(foreach step,$(CI_STEPS),ci-$(step))
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+define ci_rules
+ci-bench-$(1):
+	signoff run signoff/$(1).toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci-bench-$(1)
+
+ci-flow-$(1):
+	$(MAKE) --no-print-directory $(CI_STAGE_$(1))-$(1)
+
+ci-gate-$(1):
+	python3 signoff/checks/flow_gate.py --level $(1) --stage $(CI_REPORT_$(CI_STAGE_$(1))) --build $(BUILD)
+
+ci-floorplan-$(1): check-floorplan-$(1)
+
+ci-early-$(1):
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_place.def -j 2 --out $(BUILD)/signoff/ci-early-$(1)
+
+ci-equivalence-$(1): eq-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))

@@ -1,6 +1,6 @@
 # OUTLINE
-# Set from the synthesized cell area at 56%; the height follows the SRAM columns.
-die_um = [224.64, 164.97]
+# The width follows the synthesized cell area at 56%, so only the height is fixed by the SRAM columns.
+die_height_um = 164.97
 
 # UTILIZATION
 # Standard cells after scan insertion and before the tree, over the core less the SRAMs.
@@ -70,7 +70,7 @@ edges = ["north"]
 [[pin_rules]]
 names = ["core_clk"]
 edges = ["north"]
-x_range_um = [111.3, 113.3]
+x_centre_tolerance_um = 1.0
 
 # FLOW SETTINGS
 [settings]

@@ -124,6 +124,8 @@ def check(target, def_path, lef_paths, settings_paths):
     outline = target.get("die_um")
     if outline and (abs(die_width - outline[0]) > 0.01 or abs(die_height - outline[1]) > 0.01):
         failures.append(f"die {die_width:.3f} x {die_height:.3f} um, expected {outline[0]} x {outline[1]}")
+    if "die_height_um" in target and abs(die_height - target["die_height_um"]) > 0.01:
+        failures.append(f"die height {die_height:.3f} um, expected {target['die_height_um']}")
     if "aspect" in target and abs(die_width / die_height - target["aspect"]) > 0.005:
         failures.append(f"die aspect {die_width / die_height:.4f}, expected {target['aspect']}")
 
@@ -238,6 +240,11 @@ def check(target, def_path, lef_paths, settings_paths):
             outside = [p for p in matched if not rule["x_range_um"][0] <= p["x"] <= rule["x_range_um"][1]]
             if outside:
                 failures.append(f"{len(outside)} pins {rule['names']} lie outside x {rule['x_range_um']}, such as {outside[0]['name']}")
+        if "x_centre_tolerance_um" in rule:
+            centre = (die[0] + die[2]) / 2
+            off_centre = [p for p in matched if abs(p["x"] - centre) > rule["x_centre_tolerance_um"]]
+            if off_centre:
+                failures.append(f"{len(off_centre)} pins {rule['names']} lie more than {rule['x_centre_tolerance_um']} um from the edge's centre, such as {off_centre[0]['name']} at x {off_centre[0]['x']}")
         if "layers" in rule:
             off_layer = [p for p in matched if p["layer"] not in rule["layers"]]
             if off_layer:

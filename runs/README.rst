@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is at the slow corner from the flow's own timing (5% derates, 21 ps setup and 8 ps hold uncertainty), after global route for placement and clock tree, and with the router's extraction after detailed routing. Area is standard-cell area without fill. Overflow is the global router's count of gcell edges over their adjusted capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Router DRC
+     - Cell area (um2)
+     - Record
+   * - R1 (first flow)
+     - acc_slice
+     - detailed route
+     - -58.6
+     - -5,258
+     - 3.6
+     - not recorded
+     - not recorded
+     - 17,355
+     - `slice_trial`_
+   * - R2
+     - acc_slice
+     - detailed route
+     - -51.0
+     - -1,880
+     - 2.2
+     - none
+     - 0
+     - 16,899
+     - `slice_trial`_
+   * - R3 (commit cfb8b52)
+     - acc_slice
+     - detailed route
+     - +4.6
+     - 0
+     - +5.4
+     - none
+     - 0
+     - 17,143
+     - `slice_trial`_
+   * - T1 (commit cfb8b52)
+     - acc_top
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - see record
+     - `top_trial`_
+
+.. _slice_trial: slice_trial.rst
+.. _top_trial: top_trial.rst
