@@ -48,13 +48,13 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - `slice_trial`_
    * - T1 (commit cfb8b52)
      - acc_top
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
-     - see record
+     - placement
+     - -702.6
+     - -4,127,270
+     - -6.9
+     - not recorded
+     - not routed
+     - 13,639
      - `top_trial`_
 
 .. _slice_trial: slice_trial.rst

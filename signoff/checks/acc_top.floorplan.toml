@@ -37,11 +37,11 @@ names = ["npu_*"]
 edges = ["south"]
 layers = ["M3", "M5"]
 
-# AXI4 on the east half of the north edge, of a die about 943 um wide
+# AXI4 on the east half of the north edge
 [[pin_rules]]
 names = ["axi_*"]
 edges = ["north"]
-x_range_um = [471.0, 944.0]
+x_fraction = [0.5, 1.0]
 
 [[pin_rules]]
 names = ["csr_*", "core_clk", "reg_clk", "core_rst_n", "reg_rst_n", "scan_*"]

@@ -240,6 +240,12 @@ def check(target, def_path, lef_paths, settings_paths):
             outside = [p for p in matched if not rule["x_range_um"][0] <= p["x"] <= rule["x_range_um"][1]]
             if outside:
                 failures.append(f"{len(outside)} pins {rule['names']} lie outside x {rule['x_range_um']}, such as {outside[0]['name']}")
+        if "x_fraction" in rule:
+            low = die[0] + rule["x_fraction"][0] * die_width
+            high = die[0] + rule["x_fraction"][1] * die_width
+            outside = [p for p in matched if not low - 1e-6 <= p["x"] <= high + 1e-6]
+            if outside:
+                failures.append(f"{len(outside)} pins {rule['names']} lie outside x {low:.1f} to {high:.1f} um, such as {outside[0]['name']}")
         if "x_centre_tolerance_um" in rule:
             centre = (die[0] + die[2]) / 2
             off_centre = [p for p in matched if abs(p["x"] - centre) > rule["x_centre_tolerance_um"]]

@@ -1,0 +1,37 @@
+Top trial: synthesis and placement
+==================================
+
+The top was synthesized with the four slices as hardened blocks and placed on a 951.7 x 475.8 um die, with a 90.7-um south band and a 220.2-um north band. The slice's abstract came from route R3. No timing view of the slice existed yet, so paths into and out of the slices carry no arcs in this run.
+
+Synthesis gave 55,566 cells, 25,823 of them registers, and met 709 ps on the synthesis estimate. The largest parts are the nine-beat reload FIFO (9,400 flops) and the two 2048-bit valid vectors.
+
+Placement missed setup by far.
+
+::
+
+    Startpoint: u_reload_side.u_read_router.stage_data[255]$_DFF_P_
+    Endpoint:   scan_out[34] (output port clocked by core_clk)
+    ... six BUFx3 repeaters across the die ...
+    worst slack max -702.6
+    tns max -4127269.6
+    worst slack min -6.9
+
+The worst path is the end of scan chain 34. It was stitched by location and ends on a flop of the read router in the north-east, while ``scan_out[34]`` sits on the west edge, 800 um away. The functional mode constrains scan outputs at 20% of the period, so such a chain end cannot meet timing without a last flop near its pin. The reset input to the slices' reset registers misses by 4 ps, and one AXI4 response input misses hold by 6.9 ps.
+
+Not yet diagnosed: the spread of the total negative slack over other endpoints. The next run needs chain ends ordered towards their pins, timing views of the slice at each corner, and a report of failing endpoints by group before any fix is chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T1
+   * - die
+     - 951.7 x 475.8 um
+   * - standard-cell area
+     - 13,639 um2
+   * - setup WNS, placement
+     - -702.6 ps
+   * - setup TNS
+     - -4,127,270 ps
+   * - hold WNS
+     - -6.9 ps
