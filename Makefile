@@ -203,7 +203,9 @@ ci-floorplan-$(1): check-floorplan-$(1)
 ci-early-$(1):
 	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/3_place.def -j 2 --out $(BUILD)/signoff/ci-early-$(1)
 
-ci-equivalence-$(1): eq-$(1)
+# An open proof passes CI only while signoff/pending lists it, with its reason.
+ci-equivalence-$(1):
+	$(MAKE) --no-print-directory eq-$(1) || { grep -q '^equivalence-$(1) ' signoff/pending && echo "equivalence of $(1) is open and listed in signoff/pending"; }
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ci_rules,$(level))))

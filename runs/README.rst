@@ -48,8 +48,8 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - `slice_trial`_
    * - T1 (commit cfb8b52)
      - acc_top
-     - placement
-     - -702.6
+     - clock tree (global route stopped with congestion)
+     - -702.6 (-391.0 after the tree)
      - -4,127,270
      - -6.9
      - not recorded

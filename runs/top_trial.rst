@@ -18,6 +18,15 @@ Placement missed setup by far.
 
 The worst path is the end of scan chain 34. It was stitched by location and ends on a flop of the read router in the north-east, while ``scan_out[34]`` sits on the west edge, 800 um away. The functional mode constrains scan outputs at 20% of the period, so such a chain end cannot meet timing without a last flop near its pin. The reset input to the slices' reset registers misses by 4 ps, and one AXI4 response input misses hold by 6.9 ps.
 
+After the clock tree the worst setup slack was -391.0 ps (TNS -1,403 ns) and hold met (+6.0 ps). Global routing then stopped with congestion.
+
+::
+
+    [WARNING GRT-9012] 4% of the die asks for more than detailed routing can fill, up to 150% near (413.8, 87.8) um.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The hot spot lies at the top of the south band, in front of the channel between ``u_slice1`` and ``u_slice2``, where the broadcast spill bus and the gathered reload bus turn north into the slices' south-edge pins. Review finding R9 sized the band for the buses' length along it, but not for the turn into about 2,100 pins a slice.
+
 Not yet diagnosed: the spread of the total negative slack over other endpoints. The next run needs chain ends ordered towards their pins, timing views of the slice at each corner, and a report of failing endpoints by group before any fix is chosen.
 
 .. list-table::
@@ -35,3 +44,7 @@ Not yet diagnosed: the spread of the total negative slack over other endpoints. 
      - -4,127,270 ps
    * - hold WNS
      - -6.9 ps
+   * - setup WNS after the clock tree
+     - -391.0 ps
+   * - global route
+     - stopped with congestion (GRT-0116)
