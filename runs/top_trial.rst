@@ -27,6 +27,13 @@ After the clock tree the worst setup slack was -391.0 ps (TNS -1,403 ns) and hol
 
 The hot spot lies at the top of the south band, in front of the channel between ``u_slice1`` and ``u_slice2``, where the broadcast spill bus and the gathered reload bus turn north into the slices' south-edge pins. Review finding R9 sized the band for the buses' length along it, but not for the turn into about 2,100 pins a slice.
 
+Two causes lie in the plan rather than the scripts:
+
+* Gathering the four slices' 1,024-bit reload outputs into one FIFO, plus the spill broadcast, puts about 3,000 nets across the central cut of the south band, not the 2,048 that its 90-um height was sized for. The next run needs a taller band (about 120 um) or a reload gather chained from slice to slice, so that only 1,024 nets cross any cut.
+* The clock enters on the west edge and the farthest south-band registers are about 1,000 um away. The tree reached 654 ps at the top's registers and 648 to 650 ps at the table SRAMs, and the slices' registers land at about 650 to 660 ps once the slice's own 210 to 230 ps is added, against the 650-ps cap. Moving the clock entry or the trunk needs a plan decision.
+
+The top's own scan chains were not stitched in this run: the stitch step stops because ``scan_out[0]`` is driven by ``u_slice0`` and not by a tie cell, so chains 32 to 35 are open.
+
 Not yet diagnosed: the spread of the total negative slack over other endpoints. The next run needs chain ends ordered towards their pins, timing views of the slice at each corner, and a report of failing endpoints by group before any fix is chosen.
 
 .. list-table::
