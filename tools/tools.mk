@@ -32,7 +32,8 @@ $(SYNTH) lint --rules chip $(foreach model,$(LINT_MODELS),--ours $(model)) $(for
 endef
 
 # PLACE AND ROUTE
-# $(call place_and_route,LEVEL,STAGE) runs flow/LEVEL/STAGE.tcl with the level's files in the environment.
+# $(call place_and_route,LEVEL,STAGE) runs the stage's script, flow/LEVEL/STAGE.tcl unless the Makefile names
+# another, with the level's files in the environment.
 define place_and_route
 env LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(STAGE_HOOKS) \
   NETLIST=$(BUILD)/$(1)/1_synth.v \
@@ -40,21 +41,31 @@ env LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(STAGE_HOOKS) \
   SHIFT_SDC=$(SDC_SHIFT_$(1)) \
   IN=$(if $(filter-out synth,$(PREVIOUS_$(2))),$(BUILD)/$(1)/$(FILE_$(PREVIOUS_$(2))).odb) \
   OUT=$(BUILD)/$(1) \
-  $(PNR) -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1)/$(FILE_$(2)).log flow/$(1)/$(2).tcl > /dev/null
+  $(PNR) -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1)/$(FILE_$(2)).log $(call stage_script,$(1),$(2)) > /dev/null
+endef
+
+# TIMING VIEWS
+# $(call timing_view,LEVEL,CORNER,LEF) writes the level's Liberty view at one corner in a session of its own, and
+# its abstract as LEF where one is named.
+define timing_view
+env LEVEL=$(1) CORNER=$(2) LEF=$(3) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC=$(SDC_FUNC_$(1)) \
+  IN=$(BUILD)/$(1)/6_final.odb \
+  OUT=$(BUILD)/$(1) \
+  $(PNR) -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1)/$(1)_$(2).log flow/$(1)/views.tcl > /dev/null
 endef
 
 # EQUIVALENCE
 # $(call layout_netlist,DATABASE,NETLIST) writes a layout database out as Verilog for the checker.
 define layout_netlist
 mkdir -p $(dir $(2))
-printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(2).tcl
-$(PNR) -threads $(THREADS) -no_splash -exit -log $(2).log $(2).tcl > /dev/null
+env DATABASE=$(1) NETLIST=$(2) $(PNR) -threads $(THREADS) -no_splash -exit -log $(2).log tools/eqcheck/layout_netlist.tcl > /dev/null
 endef
 
 # $(call equivalence,LEVEL,NETLIST,FOLDER) proves NETLIST against the RTL of LEVEL in FOLDER. The checker refuses
-# paths through symbolic links and inputs in its own folder, so it runs in the real folder and reads its inputs
-# from a folder below. The scan outputs come off both designs, since the RTL ties them low, and the scan controls
-# are held low.
+# paths through symbolic links and inputs in its own folder, so it runs in the real folder and reads its inputs,
+# the synthesis stages among them, from a folder below. The scan outputs come off both designs, since the RTL
+# ties them low, and the scan controls are held low.
 define equivalence
 rm -rf $(3)/in $(3)/job.yaml $(3)/eq.log
 mkdir -p $(3)/in
@@ -67,15 +78,16 @@ env TMPDIR=/tmp $(SYNTH) ref --top $(TOP_$(1)) \
   || { tail -20 $(3)/reference.log; exit 1; }
 perl -0pe 's{^(module\s+\S+\s*\()([^;]*)\);}{my ($$h, $$p) = ($$1, $$2); $$p =~ s/\s*\bscan_out\b\s*,?//; $$p =~ s/,\s*$$//; "$$h$$p);"}me; s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
   $(2) > $(3)/in/netlist.v
+cp -r $(BUILD)/$(1)/1_synth.stages $(3)/in/stages
 sed -e 's|@TOP@|$(TOP_$(1))|g' \
   -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW_$(1)),'$(lib)'))|" \
   -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(CLOCKS_$(1)))|' \
   -e 's|@CONSTANTS@|$(subst |, ,$(subst $(space),$(comma)|,$(foreach name,$(SCAN_CONTROLS_$(1)),$(name):|0)))|' \
   -e 's|@CONTROL_RULE@|$(if $(word 2,$(CLOCKS_$(1))),off,on)|' \
-  -e 's|@STAGES@|$(realpath $(BUILD))/$(1)/1_synth.stages|' \
   -e 's|@THREADS@|$(THREADS)|' \
   tools/eqcheck/job.yaml > $(3)/job.yaml
 cd "$$(realpath $(3))" && $(EQUIV) --config job.yaml > eq.log 2>&1 || { tail -40 eq.log; exit 1; }
+grep -h 'Verdict' $(3)/eq.log
 endef
 
 space := $(empty) $(empty)
