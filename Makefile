@@ -1,13 +1,14 @@
 BUILD := build
 THREADS ?= 4
 LEVELS := acc_slice acc_top
-STAGES := floorplan pdn place cts route
+STAGES := floorplan pdn place cts route final
 
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE signoff rtl-lint
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES),$(stage)-$(level)) signoff-$(level) early-$(level) eq-$(level))
+.PHONY: views-acc_slice
 
 # PLATFORM
 # LVT comes first and gives the flops and the clock tree; RVT and SLVT follow.
@@ -62,12 +63,18 @@ FILE_pdn := 2_floorplan
 FILE_place := 3_place
 FILE_cts := 4_cts
 FILE_route := 5_route
+FILE_final := 6_final
 
 PREVIOUS_floorplan := synth
 PREVIOUS_pdn := floorplan
 PREVIOUS_place := pdn
 PREVIOUS_cts := place
 PREVIOUS_route := cts
+PREVIOUS_final := route
+
+# The final stage's script serves both levels.
+stage_script = $(or $(SCRIPT_$(2)),flow/$(1)/$(2).tcl)
+SCRIPT_final := flow/final.tcl
 
 # Scan flops replace the plain ones once the floorplan stands, and the chains are stitched by location after
 # the first global placement.
@@ -85,8 +92,10 @@ endef
 
 stage_output = $(BUILD)/$(1)/$(FILE_$(2))$(if $(filter synth,$(2)),.v,.odb)
 
-shared_flow = $(sort $(wildcard flow/*.tcl) \
-  $(filter-out $(foreach stage,$(STAGES),flow/$(1)/$(stage).tcl),$(wildcard flow/$(1)/*.tcl)))
+# Scripts that run after the route (final stage, views) are no input of the stages before them.
+late_flow = flow/final.tcl flow/$(1)/views.tcl
+shared_flow = $(sort $(filter-out $(call late_flow,$(1)),$(wildcard flow/*.tcl)) \
+  $(filter-out $(foreach stage,$(STAGES),flow/$(1)/$(stage).tcl) $(call late_flow,$(1)),$(wildcard flow/$(1)/*.tcl)))
 
 # SYNTHESIS
 define synthesis_rules
@@ -110,7 +119,7 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 # PLACE AND ROUTE
 define stage_rules
 $(BUILD)/$(1)/$(FILE_$(2)).hash: $(BUILD)/$(1)/$(FILE_$(PREVIOUS_$(2))).done FORCE
-	$$(call stamp,$$@,flow/$(1)/$(2).tcl $$(call shared_flow,$(1)) $$(call stage_output,$(1),$(PREVIOUS_$(2))) \
+	$$(call stamp,$$@,$(call stage_script,$(1),$(2)) $$(call shared_flow,$(1)) $$(call stage_output,$(1),$(PREVIOUS_$(2))) \
 	  $$(SDC_FUNC_$(1)) $$(SDC_SHIFT_$(1)) $$(UPSTREAM_$(1)) tools/tools.mk,$(1) $(2))
 
 $(BUILD)/$(1)/$(FILE_$(2)).done: $(BUILD)/$(1)/$(FILE_$(2)).hash
@@ -127,13 +136,64 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(
 # The floorplan target includes the power grid.
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): pdn-$(level)))
 
+# GDS
+# The final DEF streamed with the kit's cells and each macro's own GDS. The SRAMs ship no GDS and stay empty
+# cells; the top takes the slice's GDS as a macro.
+PYTHON_EXE ?= python3
+CELL_GDS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+BLOCK_LEF_acc_top = $(BUILD)/acc_slice/acc_slice.lef
+BLOCK_GDS_acc_top = $(BUILD)/acc_slice/6_final.gds
+EMPTY_CELLS_acc_slice := $(SRAMS_acc_slice)
+EMPTY_CELLS_acc_top := $(SRAMS_acc_top) $(SRAMS_acc_slice)
+
+define gds_rules
+$(BUILD)/$(1)/6_final.gds.hash: $(BUILD)/$(1)/6_final.done FORCE
+	$$(call stamp,$$@,flow/gds.py $(BUILD)/$(1)/6_final.def $$(BLOCK_LEF_$(1)) $$(BLOCK_GDS_$(1)),$(CELL_GDS))
+
+$(BUILD)/$(1)/6_final.gds.done: $(BUILD)/$(1)/6_final.gds.hash
+	@echo "GDS of $(1), log in $(BUILD)/$(1)/6_final.gds.log"
+	@$(PYTHON_EXE) flow/gds.py --top $(TOP_$(1)) --def $(BUILD)/$(1)/6_final.def \
+	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_$(1)) $$(BLOCK_LEF_$(1)) \
+	  --gds $(CELL_GDS) $$(if $$(BLOCK_GDS_$(1)),--block-gds $$(BLOCK_GDS_$(1))) \
+	  --allow-empty $(EMPTY_CELLS_$(1)) \
+	  --out $(BUILD)/$(1)/6_final.gds > $(BUILD)/$(1)/6_final.gds.log 2>&1 || { tail -30 $(BUILD)/$(1)/6_final.gds.log; exit 1; }
+	@grep -h '^vias' $(BUILD)/$(1)/6_final.gds.log
+	@touch $$@
+
+final-$(1): $(BUILD)/$(1)/6_final.gds.done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# SLICE VIEWS
+# The abstract and one Liberty view for each corner, each corner in a process of its own. With several corners in
+# one session every view would take the slow corner's clock-to-output.
+VIEW_CORNERS := slow typical fast
+SLICE_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/acc_slice/acc_slice_$(corner).lib)
+
+$(BUILD)/acc_slice/views.hash: $(BUILD)/acc_slice/6_final.done FORCE
+	$(call stamp,$@,flow/acc_slice/views.tcl $(BUILD)/acc_slice/6_final.odb $(SDC_FUNC_acc_slice) tools/tools.mk,acc_slice views)
+
+$(BUILD)/acc_slice/acc_slice_slow.lib $(BUILD)/acc_slice/acc_slice.lef &: $(BUILD)/acc_slice/views.hash
+	@echo "slow view and abstract of acc_slice, log in $(BUILD)/acc_slice/acc_slice_slow.log"
+	@$(call timing_view,acc_slice,slow,$(BUILD)/acc_slice/acc_slice.lef) || { tail -30 $(BUILD)/acc_slice/acc_slice_slow.log; exit 1; }
+	@touch $(BUILD)/acc_slice/acc_slice_slow.lib $(BUILD)/acc_slice/acc_slice.lef
+
+$(BUILD)/acc_slice/acc_slice_%.lib: $(BUILD)/acc_slice/views.hash
+	@echo "$* view of acc_slice, log in $(BUILD)/acc_slice/acc_slice_$*.log"
+	@$(call timing_view,acc_slice,$*,) || { tail -30 $(BUILD)/acc_slice/acc_slice_$*.log; exit 1; }
+	@touch $@
+
+views-acc_slice: $(SLICE_VIEWS) $(BUILD)/acc_slice/acc_slice.lef
+
 # CHECKS
 # Early sign-off judges the placed design where one exists, else the synthesized netlist.
 latest_layout = $(lastword $(wildcard $(foreach stage,$(STAGES),$(call stage_output,$(1),$(stage)))))
 early_input = $(or $(lastword $(wildcard $(foreach stage,place cts route,$(BUILD)/$(1)/$(FILE_$(stage)).def))),$(BUILD)/$(1)/1_synth.v)
 
 define check_rules
-signoff-$(1): route-$(1)
+signoff-$(1): final-$(1)
 	@test -f signoff/$(1).toml || { echo "no sign-off configuration signoff/$(1).toml"; exit 1; }
 	signoff run signoff/$(1).toml
 
@@ -165,35 +225,67 @@ FORCE:
 include signoff/checks/checks.mk
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, so one landing shows all that is broken. The top is taken as far as it
-# has been taken by hand: placement, until it first routes.
-CI_STEPS := model bench-acc_top bench-acc_slice flow-acc_slice gate-acc_slice floorplan-acc_slice early-acc_slice \
-  flow-acc_top gate-acc_top floorplan-acc_top early-acc_top equivalence-acc_slice
-CI_STAGE_acc_slice := route
+# Every step runs even after a failure, so one landing shows all that is broken. Three lanes run side by side:
+# the bench with coverage and mutants, the slice's checks, and the top, which starts once the slice's views exist
+# because it reads them. Each level is taken as far as it has been taken by hand.
+CI_FUNCTION := model function-acc_top function-acc_slice
+CI_SLICE := gate-acc_slice floorplan-acc_slice equivalence-acc_slice early-acc_slice
+CI_TOP := flow-acc_top gate-acc_top floorplan-acc_top equivalence-acc_top early-acc_top
+CI_FLOW := flow-acc_slice
+CI_STEPS := $(CI_FUNCTION) $(CI_FLOW) $(CI_SLICE) $(CI_TOP)
+CI_STAGE_acc_slice := final
 CI_STAGE_acc_top := place
+CI_REPORT_final := 5_route
 CI_REPORT_route := 5_route
 CI_REPORT_place := 3_place
+CI_CHECKS_acc_top := lock,design,bench,coverage,mutants
+CI_CHECKS_acc_slice := lock,design,bench,coverage
+CI_DIR := $(BUILD)/ci
 
-.PHONY: ci $(foreach step,$(CI_STEPS),ci-$(step))
+.PHONY: ci ci-lane
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@{ $(MAKE) --no-print-directory ci-lane LANE=function STEPS="$(CI_FUNCTION)" & \
+	  { $(MAKE) --no-print-directory ci-lane LANE=slice STEPS="$(CI_FLOW)"; \
+	    grep -q '^PASSED $(CI_FLOW) ' $(CI_DIR)/slice.result && views=1 || views=0; \
+	    $(MAKE) --no-print-directory ci-lane LANE=slice STEPS="$(CI_SLICE)" & \
+	    if [ $$views = 1 ]; then \
+	      $(MAKE) --no-print-directory ci-lane LANE=top STEPS="$(CI_TOP)"; \
+	    else \
+	      for step in $(CI_TOP); do echo "FAILED $$step (the slice's flow failed, so the top has no views)"; done >> $(CI_DIR)/top.result; \
+	    fi; \
+	    wait; } ; \
+	  wait; }
+	@for lane in function slice top; do \
+	  for log in $$(sed -n 's/^[A-Z]* \([^ ]*\).*/\1/p' $(CI_DIR)/$$lane.result 2>/dev/null); do \
+	    echo "=== $$log"; \
+	    if [ -f $(CI_DIR)/$$log.log ]; then tail -n 40 $(CI_DIR)/$$log.log; fi; \
+	  done; \
+	done
+	@cat $(CI_DIR)/*.result
+	@passed=$$(grep -c '^PASSED' $(CI_DIR)/*.result | awk -F: '{n += $$2} END {print n}'); \
+	failed=$$(grep -c '^FAILED' $(CI_DIR)/*.result | awk -F: '{n += $$2} END {print n}'); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq $(words $(CI_STEPS))
+
+# One lane's steps in order, each logged on its own, with its time.
+ci-lane:
+	@for step in $(STEPS); do \
+	  begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then verdict=PASSED; else verdict=FAILED; fi; \
+	  echo "$$verdict $$step $$(( $$(date +%s) - begin )) s" | tee -a $(CI_DIR)/$(LANE).result; \
+	done
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 define ci_rules
-ci-bench-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench -j 2 --out $(BUILD)/signoff/ci-bench-$(1)
+ci-function-$(1):
+	signoff run signoff/$(1).toml --only $(CI_CHECKS_$(1)) -j 3 --out $(BUILD)/signoff/ci-function-$(1)
 
 ci-flow-$(1):
-	$(MAKE) --no-print-directory $(CI_STAGE_$(1))-$(1)
+	$(MAKE) --no-print-directory $(CI_STAGE_$(1))-$(1)$(if $(filter acc_slice,$(1)), views-acc_slice)
 
 ci-gate-$(1):
 	python3 signoff/checks/flow_gate.py --level $(1) --stage $(CI_REPORT_$(CI_STAGE_$(1))) --build $(BUILD)

@@ -58,7 +58,7 @@ foreach {corner tag} {slow SS fast FF} {
     }
 
     if {$level eq "acc_top"} {
-        set slice_lib [setting SLICE_LIB_[string toupper $corner] [file join $slice_dir acc_slice.$corner.lib]]
+        set slice_lib [setting SLICE_LIB_[string toupper $corner] [file join $slice_dir acc_slice_$corner.lib]]
         if {[file exists $slice_lib]} {
             dict lappend corner_libraries $corner $slice_lib
         } else {
@@ -110,6 +110,7 @@ proc snap_up {value step} {
 # LAYERS
 set top_layer [dict get {acc_slice M6 acc_top M7} $level]
 
+# M2 keeps half its tracks for pin access.
 proc set_layers {} {
     set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
     set_global_routing_layer_adjustment M2 0.5

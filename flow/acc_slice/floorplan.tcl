@@ -80,6 +80,8 @@ set hold_area [expr {5.0 * $hold_inputs / [llength $srams] * $hold_buffer_area}]
 set hold_zone [expr {$hold_area / $sram_height}]
 puts [format "hold zone %.1f um beside each SRAM for %d inputs" $hold_zone [expr {$hold_inputs / [llength $srams]}]]
 
+# The height follows the columns and the width the area. A small netlist still gets the keep-outs and 40 um of
+# logic between the columns.
 set core_width [expr {($cell_area / $utilization + $sram_area) / $core_height}]
 set least_width [expr {2 * ($sram_width + $halo_x + $hold_zone) + 40.0}]
 set die_width [snap_up [expr {max($core_width, $least_width) + 2 * $margin_x}] $x_step]

@@ -5,13 +5,55 @@ set ::clock_tree_built 1
 read_stage 4_cts
 
 # GLOBAL ROUTE
-global_route -congestion_report_file [file join $out_dir 5_route.congestion.rpt]
+# ALLOW_CONGESTION=1 goes on to detailed routing despite overflow, to count what it leaves.
+set congestion [expr {[setting ALLOW_CONGESTION 0] ? "-allow_congestion" : ""}]
+global_route -congestion_report_file [file join $out_dir 5_route.congestion.rpt] {*}$congestion
 
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 6]
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching input and its logic. Most inputs have one from hold repair;
+# the rest drive a gate directly and get one here.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+        continue
+    }
+    if {[$bterm getName] in $clock_ports} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -buffer_name port_buffer -net_name port_net
+    puts "buffer on input [$bterm getName]"
+}
+
+# SCAN ENABLE SLEW
+# The scan enable is held constant in both modes, so the timer gives its tree no slew and repair passes it by,
+# while sign-off still checks its slew (388 ps against 320 at SS on one inverter). The case analysis is lifted
+# for one slew repair, and the constraints are read again after it.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+repair_design -slew_margin 20
+read_constraints
+
 detailed_placement
 global_route -end_incremental
 
@@ -23,9 +65,6 @@ global_connect
 check_placement
 
 write_stage 5_route
-
-# ABSTRACT FOR THE TOP
-write_abstract_lef -bloat_occupied_layers [file join $out_dir $level.lef]
 
 # ROUTED TIMING
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
