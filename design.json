@@ -101,7 +101,8 @@
       "+test=oneslice +seed=7",
       "+test=backpressure +seed=8",
       "+test=framing +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=entries +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

@@ -90,7 +90,8 @@
       "+test=oneslice +seed=7",
       "+test=backpressure +seed=8",
       "+test=framing +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=entries +seed=11"
     ],
     "instance": "dut.u_slice0"
   },

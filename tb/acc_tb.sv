@@ -791,6 +791,7 @@ module acc_tb;
       "backpressure": test_backpressure();
       "framing": test_framing();
       "registers": test_registers();
+      "entries": test_entries();
       "xcheck": test_xcheck();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

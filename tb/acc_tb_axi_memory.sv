@@ -117,6 +117,10 @@ module acc_tb_axi_memory
   int        writes_done;
   int        reads_done;
   bit        trace = 0;                     // +trace_axi lists every transfer
+  int        id_writes [4];                 // write bursts of each ID since reset
+
+  // Bit s of id_errors[n] fails the n-th write of ID s since reset, whatever its address.
+  logic [3:0] id_errors [$];
   int        r_beats = 0;
   int        r_stalls = 0;                  // cycles with a beat offered and rready low
 
@@ -162,6 +166,7 @@ module acc_tb_axi_memory
     reads_done = 0;
     for (int id = 0; id < 4; id++) begin
       r_beat[id] = 0;
+      id_writes[id] = 0;
     end
   end
 
@@ -180,6 +185,7 @@ module acc_tb_axi_memory
         b_queue[id].delete();
         r_queue[id].delete();
         r_beat[id] = 0;
+        id_writes[id] = 0;
       end
       r_current = -1;
     end else begin
@@ -221,6 +227,11 @@ module acc_tb_axi_memory
           end
           write_word(address, word);
         end
+        if (id_writes[burst.id] < id_errors.size() && id_errors[id_writes[burst.id]][burst.id]) begin
+          response.response = (id_writes[burst.id] % 3 == 0) ? RESP_EXOKAY :
+                              (id_writes[burst.id] % 3 == 1) ? RESP_SLVERR : RESP_DECERR;
+        end
+        id_writes[burst.id]++;
         response.ready_cycle = cycle + 1 + random_below(b_delay_max + 1);
         b_queue[burst.id].push_back(response);
         writes_done++;

@@ -11,6 +11,7 @@ package acc_tb_pkg;
   localparam int TILES = 2048;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_EXOKAY = 2'b01;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
 

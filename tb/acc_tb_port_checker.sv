@@ -136,27 +136,21 @@ module acc_tb_port_checker
   end
 
   // UNKNOWN CONTROL OUTPUTS
-  // +qualified_x limits the check of npu_reload_error and axi_wlast to cycles with their valid high.
-  bit qualified_x = 0;
-
-  initial begin
-    if ($test$plusargs("qualified_x")) begin
-      qualified_x = 1;
-    end
-  end
-
+  // Every valid and ready is known in every cycle from the reset's third edge on. axi_wlast and
+  // npu_reload_error are payload under the AXI4 rules and are judged only while their valid is high.
   always @(posedge core_clk) begin
     if (core_reset_acted) begin
       if ($isunknown({npu_spill_ready, npu_req_ready, npu_reload_valid, axi_awvalid, axi_wvalid,
-                      axi_bready, axi_arvalid, axi_rready}) ||
-          ((!qualified_x || npu_reload_valid === 1'b1) && $isunknown(npu_reload_error)) ||
-          ((!qualified_x || axi_wvalid === 1'b1) && $isunknown(axi_wlast))) begin
-        fail($sformatf("unknown control output after reset (spill_ready %b req_ready %b reload_valid %b reload_error %b awvalid %b wvalid %b wlast %b bready %b arvalid %b rready %b)",
-                       npu_spill_ready, npu_req_ready, npu_reload_valid, npu_reload_error,
-                       axi_awvalid, axi_wvalid, axi_wlast, axi_bready, axi_arvalid, axi_rready));
+                      axi_bready, axi_arvalid, axi_rready})) begin
+        fail($sformatf("unknown valid or ready output after reset (spill_ready %b req_ready %b reload_valid %b awvalid %b wvalid %b bready %b arvalid %b rready %b)",
+                       npu_spill_ready, npu_req_ready, npu_reload_valid, axi_awvalid, axi_wvalid,
+                       axi_bready, axi_arvalid, axi_rready));
       end
-      if (npu_reload_valid === 1'b1 && $isunknown({npu_reload_slot, npu_reload_beat})) begin
-        fail("unknown npu_reload_slot or npu_reload_beat with npu_reload_valid");
+      if (npu_reload_valid === 1'b1 && $isunknown({npu_reload_error, npu_reload_slot, npu_reload_beat})) begin
+        fail("unknown npu_reload_error, npu_reload_slot or npu_reload_beat with npu_reload_valid");
+      end
+      if (axi_wvalid === 1'b1 && $isunknown(axi_wlast)) begin
+        fail("unknown axi_wlast with axi_wvalid");
       end
       if (axi_awvalid === 1'b1 && $isunknown({axi_awid, axi_awaddr, axi_awlen})) begin
         fail("unknown write address with axi_awvalid");

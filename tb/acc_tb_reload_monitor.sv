@@ -13,6 +13,10 @@ module acc_tb_reload_monitor
 );
 
   int ready_percent = 100;
+  int low_run_max = 0;                   // above 0, ready is low and high in runs of random length
+  int high_run_max = 1;
+  int run_left = 0;
+  bit run_high = 1;
   int beats = 0;
   int tiles = 0;
   int open_slot = -1;                    // slot of the tile whose beats are leaving
@@ -68,7 +72,16 @@ module acc_tb_reload_monitor
         end
       end
     end
-    ready <= chance(ready_percent);
+    if (low_run_max > 0) begin
+      if (run_left == 0) begin
+        run_high = !run_high;
+        run_left = run_high ? random_range(1, high_run_max) : random_range(1, low_run_max);
+      end
+      run_left--;
+      ready <= run_high;
+    end else begin
+      ready <= chance(ready_percent);
+    end
   end
 
 endmodule

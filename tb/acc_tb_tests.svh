@@ -54,6 +54,10 @@ task automatic test_workload();
   $display("FIGURE spill_tile_cycles %0.2f", spill_cycles);
   $display("FIGURE reload_tile_cycles %0.2f", reload_cycles);
   $display("FIGURE lanes %0d", LANES);
+  if (spill_cycles * LANES / 32.0 > 32.0 || reload_cycles * LANES / 32.0 > 32.0) begin
+    fail($sformatf("workload: %0.2f spill and %0.2f reload cycles a tile at %0d lanes, above one tile in 32 cycles at 32 lanes",
+                   spill_cycles, reload_cycles, LANES));
+  end
   check_counters("workload", 0);
 endtask
 
@@ -495,11 +499,21 @@ task automatic test_errors();
     write_block(scratch + 32 * 32, block, 32);
     table_write(0, 106, {1'b1, 5'd31, 26'd60032});
 
+    // the record that completes row 32 runs past the end of a one-word block
+    block = '0;
+    block[15:0] = 16'h003D;
+    block[31:16] = 16'h1FFE;
+    for (int k = 4; k < 64; k++) begin
+      block[8*k +: 8] = 8'(random32());
+    end
+    write_block(scratch + 32 * 72, block, 2);
+    table_write(0, 108, {1'b0, 5'd0, 26'd60072});
+
     // a valid bit cleared through TABLE_CMD 3
     table_write(0, 107, {1'b0, 5'd0, 26'd60020});
     csr_write(REG_TABLE_CMD, 3);
   end
-  for (int i = 100; i <= 107; i++) begin
+  for (int i = 100; i <= 108; i++) begin
     request(i % 4, i);
   end
   wait_idle(4000, "errors malformed blocks");
@@ -643,6 +657,28 @@ task automatic test_oneslice();
     request(0, 3 * random_below(11));
   end
   wait_idle(20000, "oneslice slice 0");
+
+  // all eight slots of slice 1 decoded and waiting while the NPU holds ready low
+  u_reload.ready_percent = 0;
+  for (int k = 0; k < 8; k++) begin
+    request(1, random_below(32));
+  end
+  while (u_request.pending() > 0) begin
+    @(posedge core_clk);
+  end
+  cycles(8 * 40 + 300);
+  u_reload.ready_percent = 100;
+  wait_idle(4000, "oneslice eight tiles held");
+
+  // long runs of ready low and high, so the egress of a backlog meets the end of a decode
+  u_memory.read_latency = 24;
+  u_reload.low_run_max = 90;
+  u_reload.high_run_max = 30;
+  for (int k = 0; k < 48; k++) begin
+    request(3, random_below(32));
+  end
+  wait_idle(20000, "oneslice ready in runs");
+  u_reload.low_run_max = 0;
   check_counters("oneslice", 0);
 endtask
 
@@ -996,6 +1032,87 @@ task automatic check_race_outcome(int ctx, logic [31:0] written, logic [31:0] co
   shadow_table_known = 1;
 endtask
 
+// The 34-byte record of row 3 starts at byte 30 of a word (31 when late), so the header of row 4
+// lies two words on, and its group 2 code (1) has bit 1 clear.
+function automatic tile_t tile_far_header(bit late);
+  tile_t tile;
+  logic [7:0] top;
+  top = late ? 8'hFF : 8'h00;
+  tile[256*0 +: 256] = {32{8'h80}};
+  tile[256*1 +: 256] = {32{8'h80}};
+  tile[256*2 +: 256] = {{8{late ? 8'h7F : 8'h80}}, {24{8'h00}}};
+  tile[256*3 +: 256] = {{8{top}}, {24{8'h80}}};
+  for (int row = 4; row < 32; row++) begin
+    tile[256*row +: 256] = {{8{top}}, {8{8'h7F}}, {8{8'h80}}, {8{8'h7F}}};
+  end
+  return tile;
+endfunction
+
+// ENTRIES
+// Two layers of tiles over every row of both valid vectors, with write errors scripted per AXI ID
+// so that each ID's response queue differs from every other ID's at each of its 24 positions.
+task automatic test_entries();
+  int tiles [2][$];
+  int rows_with_data [2][64];
+  int rows_covered [2];
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 24;
+  u_memory.b_delay_max = 12;
+  if (codec::encoded_words(tile_far_header(0)) != 4 || codec::encoded_words(tile_far_header(1)) != 4) begin
+    fail("entries: a far-header tile does not code to 4 words");
+  end
+  u_memory.id_errors.delete();
+  for (int n = 0; n < 48; n++) begin
+    u_memory.id_errors.push_back((n < 24) ? 4'b1010 : 4'b0110);
+  end
+
+  // two tiles a row, consecutive in dispatch order, so each row gets one slice of each parity
+  for (int layer = 0; layer < 2; layer++) begin
+    for (int row = 0; row < 64; row++) begin
+      int first;
+      int second;
+      first = random_below(32);
+      second = (first + 1 + random_below(31)) % 32;
+      tiles[layer].push_back(32 * row + first);
+      tiles[layer].push_back(32 * row + second);
+    end
+    for (int i = 0; i < tiles[layer].size(); i++) begin
+      spill(tiles[layer][i], (i % 4 == 0) ? tile_far_header(i % 8 == 4) : chance(50) ? codec::tile_smooth() :
+            codec::tile_with_words(random_range(1, 32)), i == tiles[layer].size() - 1);
+    end
+    wait_spill_done();
+    wait_idle(6000, "entries spill");
+    for (int i = 0; i < tiles[layer].size(); i++) begin
+      request(i % 4, tiles[layer][i]);
+    end
+    wait_idle(8000, "entries reload");
+  end
+
+  // the stimulus must have reached a valid entry in every row of both contexts
+  for (int c = 0; c < 2; c++) begin
+    for (int row = 0; row < 64; row++) begin
+      rows_with_data[c][row] = 0;
+    end
+  end
+  foreach (u_scoreboard.requests[i]) begin
+    if (u_scoreboard.requests[i].checked && u_scoreboard.requests[i].out_error == 0 &&
+        u_scoreboard.requests[i].layer >= 1 && u_scoreboard.requests[i].layer <= 2) begin
+      rows_with_data[u_scoreboard.requests[i].layer - 1][u_scoreboard.requests[i].tile / 32]++;
+    end
+  end
+  for (int c = 0; c < 2; c++) begin
+    rows_covered[c] = 0;
+    for (int row = 0; row < 64; row++) begin
+      rows_covered[c] += (rows_with_data[c][row] > 0) ? 1 : 0;
+    end
+  end
+  note($sformatf("rows reloaded with data: %0d in context 0, %0d in context 1", rows_covered[0], rows_covered[1]));
+  if (rows_covered[0] < 64 || rows_covered[1] < 64) begin
+    fail("entries: some rows of the valid vectors were never reloaded with data");
+  end
+  check_counters("entries", 0);
+endtask
+
 // FOUR-STATE CHECK
 // A short run for the four-state simulator: every control output known after reset.
 task automatic test_xcheck();
@@ -1010,4 +1127,7 @@ task automatic test_xcheck();
   end
   wait_idle(4000, "xcheck");
   check_counters("xcheck", 0);
+  if (!u_checker.core_reset_acted || !u_checker.reg_reset_acted) begin
+    fail("xcheck: a reset did not reach the window in which the outputs are judged");
+  end
 endtask
