@@ -117,3 +117,6 @@ Later architecture changes
    * - Reload FIFO of nine beats in place of six
      - The slice answers a pull five cycles after the top sends it, so a pull and its beat are nine cycles apart at the top. With six beats of space the top could keep only six pulls in flight, and the reload stream would run at two thirds of its rate.
      - ``test=workload`` figure ``reload_tile_cycles``
+   * - South band of 153.4 um in place of 90 um, die of 1026 x 513 um
+     - Finding R9 sized the band for the buses' length along it, but not for the turn into the slices. The top's first global route overflowed at the band's central cut, which 3,072 stream nets cross.
+     - the top's global route in runs, record of the top

@@ -87,7 +87,7 @@ The die is 860 x 430 um, a 2:1 rectangle. The trial synthesis gives the real cel
      - the two table SRAMs upright in the north-east beside the AXI4 engines, the register port in the north-west
 
 * The trial synthesis gave 70,035 cells a slice and 16,029 um2 of standard cells after scan insertion. The slice outline computed from it is 226.8 x 165.0 um, at 57.9% starting utilization, and the die that follows is 951.7 x 475.8 um, with a 90.7-um south band, slices at y 90.7 to 255.7 um with 8.2-um channels, and a 220.2-um north band.
-* The south band is 90 um tall because about 2,048 nets of the two 1024-bit buses run some 640 um along it. At 90 um, M4 and M6 offer about 3,280 tracks, and the buses take about 62% of them.
+* The south band was first sized at 90 um for about 2,048 nets of the two 1024-bit buses running along it. The top's first global route overflowed where the buses turn into the slices, because the reload gather of four slices and the spill broadcast put 3,072 nets across the band's central cut. The band is therefore 153.4 um tall, which gives those nets 55% of the M4 and M6 tracks, and the die grows to 1026 x 513 um with the slices at y 153.4 to 318.3 um. The band holds two rows of logic: the port registers, the skid buffer and the reload FIFO in its lower half next to the pins, and dispatch in its upper half under the slices. NPU pins lie under the slice row only.
 * A slice of 204 x 165 um less six SRAMs of 33.25 x 46.8 um leaves 24,320 um2, which holds 13,600 um2 of cells at 56%.
 * Inside a slice the SRAMs stand in two columns of three at the west and east edges with their pins facing the logic. The staging SRAMs are the lower two of each column near the reload egress and the block-buffer SRAM the upper one near the AXI-side pins. The lowest SRAMs stand about 12 um above the south edge, so that the stream pins can use the whole south edge.
 * Slice pins: spill and reload streams on the south edge (about 2,100 pins on M3 and M5), AXI-side pins on the north edge, clock at the north edge's centre.

@@ -8,6 +8,9 @@ set scan_chains {
 set scan_slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set scan_chains_per_slice 8
 
+# Levels whose scan inputs and outputs share one die edge, so that each chain goes out and comes back
+set scan_round_trips {acc_top}
+
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_inverter INVx2_ASAP7_75t_L
 set scan_enable_fanout 20
@@ -173,6 +176,32 @@ proc scan_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Orders a chain out along one half of its flops and back along the other, split at their median height, so that
+# both ends lie on the side where the chain started. Each half runs in columns, up and down in turn.
+proc scan_round_trip {members band} {
+  set heights [lsort -integer [lmap inst $members { lindex [$inst getLocation] 1 }]]
+  set middle [lindex $heights [expr {[llength $heights] / 2}]]
+  set out {}
+  set back {}
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $band}]
+    set along [expr {$column % 2 ? -$y : $y}]
+    if {$y >= $middle} {
+      lappend out [list $column $along $inst]
+    } else {
+      lappend back [list [expr {-$column}] $along $inst]
+    }
+  }
+  set ordered {}
+  foreach half [list $out $back] {
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $half]] {
+      lappend ordered [lindex $item 2]
+    }
+  }
+  return $ordered
+}
+
 # SWAP
 proc swap_scan_flops {} {
   set block [ord::get_db_block]
@@ -274,6 +303,9 @@ proc stitch_scan_chains {} {
     for {set index 0} {$index < $chains} {incr index} {
       set chain [lindex $ports $index]
       set members [lrange $ordered [expr {$index * $count / $chains}] [expr {($index + 1) * $count / $chains - 1}]]
+      if {$level in $::scan_round_trips} {
+        set members [scan_round_trip $members $band]
+      }
 
       # The end nearer to the scan input pin starts the chain.
       set pin [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0]

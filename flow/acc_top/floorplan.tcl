@@ -33,22 +33,33 @@ lassign [master_size fakeram7_2048x39] table_width table_height
 # OUTLINE
 # The slices stand in a row with plain channels between them, which must stay under 10 um.
 set channel [snap 8.0 $x_step]
-set side [snap 10.0 $x_step]
+
+# The south band carries the spill bus out to all four slices and gathers the reload bus back from them. Each
+# spill bit crosses the band's central cut once and each reload bit of the two slices beyond it once more, so
+# 3,072 nets cross there. The band's height gives them 55% of the M4 and M6 tracks. A band of 90.7 um, sized
+# for 2,048 nets, overflowed by up to 150% where the buses turn into the slices' south pins.
+set cut_nets [expr {[llength [get_ports npu_spill_data*]] + 2 * [llength [get_ports npu_reload_data*]]}]
+set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
+set south_band [snap_up [expr {$cut_nets / ($tracks_per_um * 0.55)}] $y_step]
+
+# The north band holds the upright table SRAMs with a few rows above them, where the AXI side turns to its pins.
+set north_band [snap_up [expr {$table_height + 12 * $y_step}] $y_step]
+
+# The die stays 2:1, so the bands' height sets the width, and the strips beside the slice row take the rest.
+set die_height [expr {$south_band + $slice_height + $north_band}]
+set side [snap_up [expr {$die_height - 2 * $slice_width - 1.5 * $channel}] $x_step]
+if {$side < 10.0} {
+    error "side strips of $side um are too narrow for the clock and scan buffers beside the slices"
+}
 set die_width [expr {2 * $side + 4 * $slice_width + 3 * $channel}]
 set die_height [snap [expr {$die_width / 2}] 0.001]
-
-# The south band carries the spill bus out to all four slices and the reload bus back, each net across about
-# three quarters of the die. Its height gives those nets 62% of the M4 and M6 tracks.
-set stream_nets [expr {[llength [get_ports npu_spill_data*]] + [llength [get_ports npu_reload_data*]]}]
-set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
-set south_band [snap_up [expr {$stream_nets / ($tracks_per_um * 0.62)}] $y_step]
 set slice_y $south_band
 set slice_top [expr {$slice_y + $slice_height}]
 if {$slice_top + $table_height + 2 * $y_step > $die_height} {
     error "the north band ([expr {$die_height - $slice_top}] um) has no room for the table SRAMs"
 }
-puts [format "die %.3f x %.3f um, south band %.2f um, north band %.2f um" \
-    $die_width $die_height $south_band [expr {$die_height - $slice_top}]]
+puts [format "die %.3f x %.3f um, %d nets over the south band's cut, south band %.2f um, north band %.2f um" \
+    $die_width $die_height $cut_nets $south_band [expr {$die_height - $slice_top}]]
 
 set margin_x $x_step
 set margin_y [expr {2 * $row_height}]
@@ -83,8 +94,8 @@ tapcell -distance 20 -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x [expr {2 * $x_step}] -halo_width_y [expr {4 * $row_height}] -row_min_width 14
 
 # PINS
-# NPU streams along the south edge, spill and reload bits in pairs, with the control in the middle below the
-# central channel.
+# NPU streams along the south edge under the slice row, spill and reload bits in pairs, with the control in the
+# middle below the central channel.
 set edge_begin [expr {$margin_x + 2.0}]
 set south_data [interleave [bus_bits npu_spill_data] [bus_bits npu_reload_data]]
 set south_half [expr {[llength $south_data] / 2}]
@@ -94,7 +105,7 @@ set south_control [lsort -dictionary [lmap port [get_ports npu_*] {
     set name
 }]]
 set south [concat [lrange $south_data 0 $south_half-1] $south_control [lrange $south_data $south_half end]]
-place_edge_pins $south bottom $edge_begin [expr {$die_width - $edge_begin}] {M3 M5}
+place_edge_pins $south bottom $side [expr {$die_width - $side}] {M3 M5}
 
 # AXI on the east half of the north edge: the address and response channels first, next to the table, then
 # write and read data in pairs out to the north-east corner.
@@ -112,11 +123,26 @@ set axi_control [concat \
     }]]]
 place_edge_pins [concat $axi_control $axi_data] top $centre [expr {$die_width - $edge_begin}] {M3 M5}
 
-# West edge over the north band: the core clock lowest, level with the trunk above the slices, then the
-# reset, scan, and the register port with its own clock and reset.
-set west_control [lsort -dictionary [lmap port [get_ports {scan_* core_rst_n}] { get_full_name $port }]]
+# West edge beside the south band: the scan ports of chains 32 and 33. The top's chains are cut from its flops
+# ordered by height, and the south band holds more than a third of them, so these two chains start and end there.
+set south_chains {32 33}
+set south_scan {}
+foreach chain $south_chains {
+    lappend south_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_edge_pins $south_scan left [expr {$margin_y + 2.0}] [expr {$slice_y - 2.0}] {M4 M6}
+
+# West edge over the north band: the core clock lowest, level with the trunk above the slices, then the reset,
+# the scan controls, each remaining chain's input beside its output, and the register port with its own clock,
+# reset and chain.
+set north_scan {}
+foreach chain [lsort -integer [lmap port [get_ports scan_in*] { regsub {.*\[(\d+)\]} [get_full_name $port] {\1} }]] {
+    if {$chain ni $south_chains} {
+        lappend north_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+}
 set west_register [concat reg_clk reg_rst_n [lsort -dictionary [lmap port [get_ports csr_*] { get_full_name $port }]]]
-place_edge_pins [concat core_clk $west_control $west_register] left \
+place_edge_pins [concat core_clk core_rst_n scan_en scan_mode $north_scan $west_register] left \
     [expr {$slice_top + $y_step}] [expr {$die_height - $margin_y - 2.0}] {M4 M6}
 
 foreach bterm [$block getBTerms] {

@@ -10,21 +10,30 @@ read_stage 2_floorplan
 # new buffers would find no row outside them. A timed placement that went on from the banded one moved a third
 # of the broadcast registers back across the slices, so timing is left to the repairs.
 #
+# The south band is split in two. Left to itself the placer drew the spill port and the 9,420 flops of the
+# reload FIFO up against the slices' south pins, so every bus ran along the band's upper 90 um and overflowed
+# there. The port band below holds the NPU port logic and the FIFO behind the pins, the broadcast repeaters stay
+# under the slices, and the buses between them can spread over the band's whole height.
+#
 # Registers keep their module in their names, but gates do not. A register takes the band of its module, and a
 # gate the band that most of its neighbours have, over nets of at most 32 pins, starting from the registers,
-# the ports (NPU south, AXI and register port north) and the slices' pins (spill and reload south, block
-# words and read words north). Cells that nothing reaches go north, where most of the logic is.
-proc band_of_cells {south_modules north_modules} {
+# the ports (NPU to the port band, AXI and register port north) and the slices' pins (spill and reload south,
+# block words and read words north). Cells that nothing reaches go north, where most of the logic is.
+proc band_of_cells {modules} {
     set block [ord::get_db_block]
+    set sides [dict keys $modules]
     set anchors {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
             continue
         }
-        set votes {south 0 north 0}
+        set votes {}
+        foreach side $sides {
+            dict set votes $side 0
+        }
         foreach bterm [$net getBTerms] {
             switch -glob [$bterm getName] {
-                npu_* { dict incr votes south }
+                npu_* { dict incr votes port }
                 axi_* - csr_* { dict incr votes north }
             }
         }
@@ -46,12 +55,15 @@ proc band_of_cells {south_modules north_modules} {
             continue
         }
         set name [$inst getName]
-        foreach {side modules} [list south $south_modules north $north_modules] {
-            foreach module $modules {
+        dict for {side names} $modules {
+            foreach module $names {
                 if {[string match $module.* $name]} {
                     set band($inst) $side
                     break
                 }
+            }
+            if {[info exists band($inst)]} {
+                break
             }
         }
         if {![info exists band($inst)]} {
@@ -71,19 +83,28 @@ proc band_of_cells {south_modules north_modules} {
         }
         set still {}
         foreach inst $open {
-            set south 0
-            set north 0
+            set tally {}
+            foreach side $sides {
+                dict set tally $side 0
+            }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [dict exists $votes $net]} {
-                    incr south [dict get $votes $net south]
-                    incr north [dict get $votes $net north]
+                    foreach side $sides {
+                        dict incr tally $side [dict get $votes $net $side]
+                    }
                 }
             }
-            if {$south > $north} {
-                set next($inst) south
-            } elseif {$north > 0} {
-                set next($inst) north
+            set best ""
+            set most 0
+            foreach side $sides {
+                if {[dict get $tally $side] > $most} {
+                    set best $side
+                    set most [dict get $tally $side]
+                }
+            }
+            if {$best ne ""} {
+                set next($inst) $best
             } else {
                 lappend still $inst
             }
@@ -101,6 +122,7 @@ proc band_of_cells {south_modules north_modules} {
     return [array get band]
 }
 
+# The port band takes the lower half of the south band.
 proc band_groups {bands} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -112,34 +134,45 @@ proc band_groups {bands} {
             set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
         }
     }
+    set port_top [expr {([$core yMin] + $slice_bottom) / 2}]
 
     set groups {}
-    foreach {side low high} [list south [$core yMin] $slice_bottom north $slice_top [$core yMax]] {
+    set counts {}
+    foreach {side low high} [list port [$core yMin] $port_top south $port_top $slice_bottom \
+            north $slice_top [$core yMax]] {
         set region [odb::dbRegion_create $block ${side}_band]
         odb::dbBox_create $region [$core xMin] $low [$core xMax] $high
         dict set groups $side [odb::dbGroup_create $region ${side}_band]
+        dict set counts $side 0
     }
-    set counts {south 0 north 0}
     foreach {inst side} $bands {
         [dict get $groups $side] addInst $inst
         dict incr counts $side
     }
-    puts "bands: [dict get $counts south] cells south, [dict get $counts north] north"
+    puts "bands: [join [lmap {side count} $counts { set text "$count cells $side" }] {, }]"
     return [dict values $groups]
 }
 
 set groups [band_groups [band_of_cells {
-    u_spill_port u_dispatch u_broadcast_* u_valid_* u_npu_block
-    u_reload_side.u_reload_port u_reload_side.u_request_port
-} {
-    u_write_engine u_axi_block
-    u_reload_side.u_size_table u_reload_side.u_read_router u_reload_side.u_request_path
-    u_reload_side.u_register_file u_reload_side.u_csr_frontend
+    port {
+        u_spill_port u_npu_block
+        u_reload_side.u_reload_port u_reload_side.u_request_port
+    }
+    south {
+        u_dispatch u_broadcast_* u_valid_*
+    }
+    north {
+        u_write_engine u_axi_block
+        u_reload_side.u_size_table u_reload_side.u_read_router u_reload_side.u_request_path
+        u_reload_side.u_register_file u_reload_side.u_csr_frontend
+    }
 }]]
 
 # GLOBAL PLACEMENT
-# Below the default 0.7 because the stream buses crowd the south band.
-set density [setting PLACE_DENSITY 0.64]
+# The top's cells fill some 4% of its core but carry the stream buses, so a low density spreads the south
+# band's logic along the band. At 0.4 the reload and request control below the central channel still packed to
+# that density under the buses, and 2,678 tracks of the trial route asked for over 115%.
+set density [setting PLACE_DENSITY 0.25]
 global_placement -routability_driven -density $density
 
 foreach group $groups {
@@ -151,6 +184,8 @@ foreach group $groups {
 hook POST_GLOBAL_PLACE_TCL
 
 # ELECTRICAL REPAIR
+# The hold delay cells are barred until hold repair, since as repeaters on long nets they took 140 ps a stage.
+set_dont_use {HB*xp67_ASAP7*}
 estimate_parasitics -placement
 repair_tie_fanout -separation 0.5
 repair_design -slew_margin 10 -cap_margin 10
@@ -158,6 +193,15 @@ repair_design -slew_margin 10 -cap_margin 10
 # LEGALIZATION
 detailed_placement
 improve_placement
+
+# TIMING REPAIR
+# Ideal clocks still, so the reach of each broadcast across the die is what is repaired here. Cell area counts
+# for little at 4% utilization, and at the default price of area the repair stopped with long nets on chains
+# of BUFx2 repeaters.
+estimate_parasitics -placement
+set_opt_config -area_per_period 20 -close_reachable 1
+repair_timing -setup -setup_margin 0
+detailed_placement
 check_placement
 
 # TRIAL ROUTE

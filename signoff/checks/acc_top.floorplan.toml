@@ -21,15 +21,15 @@ plain_flop_masters = ["DFF*", "DHL*", "DLL*"]
 plain_flop_instances = ["*sync.meta*"]
 
 # MACRO PLACES
-# Slices in a row along the south band, y 90 to 255 um, and the table SRAMs in the north band above them.
+# Slices in a row above the 153-um south band, y 153 to 319 um, and the table SRAMs in the north band above them.
 [[macro_rules]]
 instance = "u_slice*"
 orient = ["R0"]
-y_range_um = [88.0, 260.0]
+y_range_um = [153.0, 319.0]
 
 [[macro_rules]]
 instance = "*u_size_table*"
-min_y_um = 255.0
+min_y_um = 319.0
 
 # PINS
 [[pin_rules]]
