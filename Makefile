@@ -4,6 +4,7 @@ LEVELS := acc_slice acc_top
 STAGES := floorplan pdn place cts route final
 
 include tools/tools.mk
+include tools/sim.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE signoff rtl-lint
@@ -46,7 +47,7 @@ BLACKBOXES_acc_top := acc_slice
 CLOCKS_acc_top := core_clk reg_clk
 SCAN_CONTROLS_acc_top := scan_en scan_mode
 SRAMS_acc_top := fakeram7_2048x39
-UPSTREAM_acc_top = $(wildcard $(BUILD)/acc_slice/acc_slice*.lef $(BUILD)/acc_slice/acc_slice*.lib)
+UPSTREAM_acc_top = $(BUILD)/acc_slice/acc_slice.lef $(foreach corner,fast slow typical,$(BUILD)/acc_slice/acc_slice_$(corner).lib)
 
 $(foreach level,$(LEVELS), \
   $(eval RTL_$(level) := $(or $(call design_files,$(DESIGN_$(level))),$(sort $(wildcard rtl/*.sv)))) \
@@ -118,7 +119,7 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 # PLACE AND ROUTE
 define stage_rules
-$(BUILD)/$(1)/$(FILE_$(2)).hash: $(BUILD)/$(1)/$(FILE_$(PREVIOUS_$(2))).done FORCE
+$(BUILD)/$(1)/$(FILE_$(2)).hash: $(BUILD)/$(1)/$(FILE_$(PREVIOUS_$(2))).done $(UPSTREAM_$(1)) FORCE
 	$$(call stamp,$$@,$(call stage_script,$(1),$(2)) $$(call shared_flow,$(1)) $$(call stage_output,$(1),$(PREVIOUS_$(2))) \
 	  $$(SDC_FUNC_$(1)) $$(SDC_SHIFT_$(1)) $$(UPSTREAM_$(1)) tools/tools.mk,$(1) $(2))
 
@@ -147,7 +148,7 @@ EMPTY_CELLS_acc_slice := $(SRAMS_acc_slice)
 EMPTY_CELLS_acc_top := $(SRAMS_acc_top) $(SRAMS_acc_slice)
 
 define gds_rules
-$(BUILD)/$(1)/6_final.gds.hash: $(BUILD)/$(1)/6_final.done FORCE
+$(BUILD)/$(1)/6_final.gds.hash: $(BUILD)/$(1)/6_final.done $$(addsuffix .done,$$(BLOCK_GDS_$(1))) FORCE
 	$$(call stamp,$$@,flow/gds.py $(BUILD)/$(1)/6_final.def $$(BLOCK_LEF_$(1)) $$(BLOCK_GDS_$(1)),$(CELL_GDS))
 
 $(BUILD)/$(1)/6_final.gds.done: $(BUILD)/$(1)/6_final.gds.hash
@@ -217,8 +218,11 @@ RTL_LINT = $(sort $(foreach level,$(LEVELS),$(RTL_$(level))))
 rtl-lint:
 	$(lint)
 
-# The full run, every level from synthesis to the sign-off verdict.
-signoff: signoff-acc_slice signoff-acc_top
+# The full run, every level from synthesis to the sign-off verdict and the project's own checks. The top's run
+# needs the slice's verdict on the same layout.
+.DEFAULT_GOAL := signoff
+signoff: signoff-acc_slice signoff-acc_top checks
+signoff-acc_top: signoff-acc_slice
 
 FORCE:
 
@@ -226,9 +230,9 @@ include signoff/checks/checks.mk
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, so one landing shows all that is broken. Three lanes run side by side:
-# the bench with coverage and mutants, the slice's checks, and the top, which starts once the slice's views exist
+# the bench with coverage and mutants and the four-state check, the slice's checks, and the top, which starts once the slice's views exist
 # because it reads them. Each level is taken as far as it has been taken by hand.
-CI_FUNCTION := model function-acc_top function-acc_slice
+CI_FUNCTION := model xcheck function-acc_top function-acc_slice
 CI_SLICE := gate-acc_slice floorplan-acc_slice equivalence-acc_slice early-acc_slice
 CI_TOP := flow-acc_top gate-acc_top floorplan-acc_top equivalence-acc_top early-acc_top
 CI_FLOW := flow-acc_slice
@@ -239,7 +243,7 @@ CI_REPORT_final := 5_route
 CI_REPORT_route := 5_route
 CI_REPORT_place := 3_place
 CI_CHECKS_acc_top := lock,design,bench,coverage,mutants
-CI_CHECKS_acc_slice := lock,design,bench,coverage
+CI_CHECKS_acc_slice := lock,design,bench,coverage,mutants
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-lane
@@ -279,6 +283,10 @@ ci-lane:
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests
+
+# Four-state simulation: no valid, ready or acknowledge output is unknown after reset.
+ci-xcheck:
+	$(MAKE) --no-print-directory sim-xcheck SIM_DIR=$(BUILD)/tb
 
 define ci_rules
 ci-function-$(1):
