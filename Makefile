@@ -93,8 +93,8 @@ endef
 
 stage_output = $(BUILD)/$(1)/$(FILE_$(2))$(if $(filter synth,$(2)),.v,.odb)
 
-# Scripts that run after the route (final stage, views) are no input of the stages before them.
-late_flow = flow/final.tcl flow/$(1)/views.tcl
+# Scripts that run after the route (final stage, views) and the picture are no input of the stages before them.
+late_flow = flow/final.tcl flow/$(1)/views.tcl flow/picture.tcl
 shared_flow = $(sort $(filter-out $(call late_flow,$(1)),$(wildcard flow/*.tcl)) \
   $(filter-out $(foreach stage,$(STAGES),flow/$(1)/$(stage).tcl) $(call late_flow,$(1)),$(wildcard flow/$(1)/*.tcl)))
 

@@ -19,12 +19,15 @@ foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) :
 read_def $::env(DEF)
 
 # VIEW
-# Wires would hide the floorplan at this scale: cells, macros and the M6 and M7 straps are drawn.
+# Wires and fill would hide the floorplan at this scale: cells and macros are drawn.
 set options {}
 foreach {control value} {
     Nets/Signal false
     Nets/Clock false
     Nets/Reset false
+    Nets/Power false
+    Nets/Ground false
+    {Instances/Physical/Fill cell} false
     Layers/M1 false
     Layers/M2 false
     Layers/M3 false
