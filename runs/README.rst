@@ -46,6 +46,16 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 17,143
      - `slice_trial`_
+   * - R4 (commit 2362ded)
+     - acc_slice
+     - final (fill, GDS, views)
+     - +5.7
+     - 0
+     - +5.7
+     - none
+     - 0
+     - 17,143
+     - `slice_final`_
    * - T1 (commit cfb8b52)
      - acc_top
      - clock tree (global route stopped with congestion)
@@ -56,6 +66,27 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - not routed
      - 13,639
      - `top_trial`_
+   * - T2 (commit b79e276)
+     - acc_top
+     - placement, trial global route without overflow
+     - -559.9
+     - -2,949,289
+     - -6.4
+     - none
+     - not routed
+     - not recorded
+     - `top_trial`_
+   * - T3 (commit b79e276)
+     - acc_top
+     - global route (stopped after repair with congestion)
+     - -817.5 after the tree
+     - -3,549,109
+     - +1.2
+     - 6% of the die after repair
+     - not routed
+     - not recorded
+     - `top_trial`_
 
 .. _slice_trial: slice_trial.rst
+.. _slice_final: slice_final.rst
 .. _top_trial: top_trial.rst

@@ -55,3 +55,51 @@ Not yet diagnosed: the spread of the total negative slack over other endpoints. 
      - -391.0 ps
    * - global route
      - stopped with congestion (GRT-0116)
+
+Second floorplan (T2)
+---------------------
+
+The south band is now sized from the nets that cross its central cut: 1,024 spill nets and twice 1,024 reload nets, 3,072 in all, at 55% of the M4 and M6 tracks, which gives 153.36 um. The die grows to 1026 x 513 um, the slices stand at y 153.36 to 318.33 um with 8.2-um channels, and the NPU pins lie under the slice row only. The slices' timing views from R4 were read.
+
+Three placements led there. With the taller band alone and a density of 0.40, WNS was -744.1 ps and the trial route still peaked at 140% at the mouth of the central channel. A lower density (0.25) with timing repair gave -265.3 ps, but the congestion grew, because the reload FIFO's 9,420 flops and the spill port were all pulled up against the slices' south pins and the buses ran in the band's upper 90 um while its lower 64 um stayed empty. Splitting the band into two rows settled it: the port registers, the skid buffer and the reload FIFO in the lower half next to the pins, dispatch in the upper half. The trial route then found no gcell over capacity (53 tracks over 115%) and placement WNS was -559.9 ps, TNS -2,949 ns, hold -6.4 ps.
+
+Failing endpoints by block, with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Endpoints
+     - Worst slack (ps)
+   * - reload port
+     - 7,057
+     - -563
+   * - dispatch
+     - 2,062
+     - -553
+   * - size table
+     - 784
+     - -472
+   * - ``npu_reload_data``
+     - 771
+     - -419
+   * - slice inputs of ``u_slice0`` and ``u_slice3``
+     - 610 and 406
+     - -347 and -388
+   * - ``scan_out[16]`` to ``scan_out[31]``
+     - 16
+     - -365
+
+The worst paths are one-cycle crossings of the die. The spill port's read slot is one flop that selects the 1024-bit skid mux, which feeds the west and east broadcast registers (1,196 ps over 30 repeaters). The reload gather selects among the four slices' ``rl_data`` with a 4:1 mux fed straight from the slice pins into a FIFO entry (1,217 ps). Paths out of the slices read about 200 ps worse than they will be once the tree is balanced, because the slice's view counts its own clock insertion into its clock-to-output while the top's clocks are still ideal. The top's own chains 32 to 35 now go out and come back to the west edge and meet their pins, while the slices' chains 16 to 31 end 500 to 900 um from theirs.
+
+An own clock trunk was tried on this placement: 31 BUFx24 buffers from the pin to the die's centre, down the channels and over each slice's clock pin, with the tree builder below its taps. The trunk's ends arrived at 478 ps (about 45 ps a 100 um). Below them, each of the reload FIFO's nine entry gates clocks 1,033 flops spread over about 930 um and took 280 to 315 ps, and the balancing step overshot every group. Latency came to 527.6 to 1,154.6 ps with 627 ps of skew, so the trunk was set aside and the tree builder's own tree kept.
+
+Flow run (T3)
+-------------
+
+``make final-acc_top`` on the second floorplan, with the tree builder's tree, reached the clock tree and stopped in routing.
+
+* After the tree, setup WNS was -817.5 ps (TNS -3,549 ns) and hold +1.2 ps. The tree's latency at SS ran from 457.8 ps at the slices' clock pins to 776.5 ps at the table SRAMs, 318.7 ps of skew. Adding the slice's own 216 to 244 ps puts the slices' registers at about 690 ps, over the 650-ps limit.
+* The first global route found no gcell over capacity. Timing repair at the route then replaced 46,389 buffers by 33,807 others and resized 202,782 instances, and the incremental route found the die too crowded, up to 16 times the tracks near (271.3, 153.9) um at the mouth of the first channel. The stage stopped there.
+
+The top therefore needs RTL changes before more layout work: the spill broadcast and the reload gather each need a register stage near the slices, the reload FIFO's entry gates must not span the band, and the slices' chain ends must lie near their pins. A route without timing repair, to count what the router leaves, is described under pending in the README.

@@ -1,0 +1,49 @@
+Slice final views and sign-off
+==============================
+
+Run R4 takes the slice from synthesis to the final stage at commit ``2362ded``: fill, final netlist, one SPEF a corner, GDS, and the LEF and Liberty views that the top reads. The layout is the same as R3 but for two fixes that the first electrical sign-off asked for.
+
+First sign-off of timing
+------------------------
+
+``signoff run --only slack,electrical`` on the first final layout passed slack with setup +9.1 ps at SS and hold +3.9 ps at FF, where the flow had read +4.6 and +5.4 ps. Electrical failed on two counts.
+
+* Eleven pins on one net of the scan enable's buffer tree had a slew of up to 372.8 ps against 320 ps at SS. The scan enable is held constant in both modes, so the flow's timer gives its tree no slew and repair passes it by, while sign-off still checks it.
+* Five inputs (``cr_data_valid``, ``cr_desc_valid``, ``cw_pull``, ``rl_pull`` and ``sp_data[815]``) drove logic without a buffer.
+
+The route stage now puts a buffer on every input that drives logic directly and repairs the scan enable's slew once with its case analysis lifted. Seven inputs took a buffer and four cells were resized. The routed slack was then +5.7 ps setup and +5.7 ps hold by the flow's timing, with no router violation.
+
+Final stage
+-----------
+
+* The GDS holds all 1,106,601 vias of the DEF's routing. The via check fails on a bad input: with the technology LEF left out, 1,045,308 vias went missing and the step exited 1.
+* The Liberty views differ by corner as they should. The clock-to-output of ``rl_valid`` is 316.5 ps slow, 237.1 ps typical and 194.6 ps fast.
+* The kit has one set of extraction rules, so the three SPEF files hold the same extraction.
+
+Project checks on the final layout
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - clock tree, SS
+     - 215.6 to 244.4 ps, skew 28.8 ps
+   * - clock tree, FF
+     - 133.8 to 164.0 ps, skew 30.2 ps
+   * - clock tree, TT
+     - 162.0 to 190.9 ps, skew 28.9 ps
+   * - threshold mix
+     - SLVT 10.0% of 90,786 cells, LVT 11.2%
+   * - scan shift
+     - eight chains of 3,752 to 3,753 flops flushed in 4,009 cycles
+   * - flat timing, func
+     - SS setup +6.4 ps and hold +14.8 ps, FF hold +5.4 ps
+   * - flat timing, shift
+     - hold +29.0 ps at SS and +11.0 ps at FF
+
+Whole sign-off
+--------------
+
+The whole run on this layout is recorded in ``runs/signoff/acc_slice.txt``, an excerpt of its summary.
