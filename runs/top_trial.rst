@@ -100,6 +100,6 @@ Flow run (T3)
 ``make final-acc_top`` on the second floorplan, with the tree builder's tree, reached the clock tree and stopped in routing.
 
 * After the tree, setup WNS was -817.5 ps (TNS -3,549 ns) and hold +1.2 ps. The tree's latency at SS ran from 457.8 ps at the slices' clock pins to 776.5 ps at the table SRAMs, 318.7 ps of skew. Adding the slice's own 216 to 244 ps puts the slices' registers at about 690 ps, over the 650-ps limit.
-* The first global route found no gcell over capacity. Timing repair at the route then replaced 46,389 buffers by 33,807 others and resized 202,782 instances, and the incremental route found the die too crowded, up to 16 times the tracks near (271.3, 153.9) um at the mouth of the first channel. The stage stopped there.
+* The first global route found no gcell over capacity. Timing repair at the route then replaced 46,389 buffers by 33,807 others and resized 202,782 instances, and the incremental route found the die too crowded, up to 16 times the tracks near (271.3, 153.9) um at the mouth of the first channel. The stage stopped there. A diagnostic run of the same stage with the route's timing repair turned off (``ROUTE_REPAIR=0``) stopped too, at 153% near (282.7, 150.5) um, where the first channel meets the south band, so repair deepens the congestion there but does not cause it.
 
 The top therefore needs RTL and placement changes before more layout work. The record of the top's long paths (top_paths.rst) traces each failing group of T2 to its cause and measures remedies tried in a copy of the RTL: a gather register near the slices (the reload FIFO grows to ten beats), sixteen copies of the spill skid select, and resets split by band, which took the failing endpoints from 10,926 to 1,791 at placement. It also finds that the placement script's band assignment sends gates on wide nets north of the slices, so that select and reset trees cross the slice row twice.

@@ -11,9 +11,15 @@ global_route -congestion_report_file [file join $out_dir 5_route.congestion.rpt]
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 6]
+
+# REPAIR
+# ROUTE_REPAIR=0 leaves timing as the tree stage left it. With setup hundreds of ps short, repair here doubled
+# the buffers in the south band and the incremental route then overflowed.
+if {[setting ROUTE_REPAIR 1]} {
+    repair_design
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin [setting HOLD_MARGIN 6]
+}
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching input and its logic; inputs that still drive logic directly
