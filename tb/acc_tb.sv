@@ -650,6 +650,10 @@ module acc_tb;
     csr_write(REG_LIMIT1, 32'(limit1));
   endtask
 
+  // reset releases at power-up
+  realtime core_release_time = 0.0;
+  realtime reg_release_time = 0.0;
+
   // Releases both resets after their minimum low times, from the start of the run.
   task automatic power_up();
     realtime start;
@@ -660,10 +664,12 @@ module acc_tb;
       begin
         #(16.0 * core_period + 0.001 * random_range(1, 100));
         core_rst_n = 1;
+        core_release_time = $realtime;
       end
       begin
         #(8.0 * reg_period + 0.001 * random_range(1, 1000));
         reg_rst_n = 1;
+        reg_release_time = $realtime;
       end
     join
     shadow_reset();

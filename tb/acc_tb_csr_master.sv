@@ -32,6 +32,7 @@ module acc_tb_csr_master
   int waited = 0;
   int issued = 0;
   int completed = 0;
+  int reset_edges = 0;                   // clk edges under reset since the start, up to two
 
   function automatic void start(bit write, logic [11:0] address, logic [31:0] data);
     command_t command;
@@ -78,6 +79,15 @@ module acc_tb_csr_master
   end
 
   always @(posedge clk) begin
+    bit ack_known;
+
+    // csr_ack is defined only from the second edge under reset on, so an access offered at
+    // power-up takes its acknowledge at the third edge at the earliest.
+    ack_known = reset_edges >= 2;
+    if (!rst_n && reset_edges < 2) begin
+      reset_edges++;
+    end
+
     case (state)
       STATE_IDLE: begin
         if (commands.size() > 0) begin
@@ -107,7 +117,7 @@ module acc_tb_csr_master
           req <= 0;
           current.abandoned = 1;
           state = STATE_WAIT_RELEASE;
-        end else if (ack === 1'b1) begin
+        end else if (ack_known && ack === 1'b1) begin
           current.read_data = rdata;
           current.ack_time = $realtime;
           req <= 0;

@@ -162,7 +162,10 @@ task automatic test_resets();
   u_csr.start(0, REG_ID, 0);
   power_up();
   u_csr.wait_result(result);
-  if (result.read_data != ID_VALUE) begin
+  if (result.abandoned || result.ack_time < reg_release_time || result.ack_time < core_release_time) begin
+    fail($sformatf("resets: the ID read offered at power-up completed at %0.3f ns, before the resets ended",
+                   result.ack_time));
+  end else if (result.read_data != ID_VALUE) begin
     fail($sformatf("resets: ID read %h across the first reset", result.read_data));
   end
   wait_idle(3000, "resets after power-up");
