@@ -120,3 +120,18 @@ Later architecture changes
    * - South band of 153.4 um in place of 90 um, die of 1026 x 513 um
      - Finding R9 sized the band for the buses' length along it, but not for the turn into the slices. The top's first global route overflowed at the band's central cut, which 3,072 stream nets cross.
      - the top's global route in runs, record of the top
+   * - Sixteen copies of the spill port's slot select, each steering 64 data bits
+     - In the placed top of run T2 one ``read_slot`` flop selected all 1,024 bits of the capture slots, whose pins span 930 um, and the broadcast registers missed by up to 549 ps (Long paths of the top at placement, section Spill broadcast). The copies toggle with ``read_slot``, so no cycle or credit changes.
+     - ``test=workload`` figure ``spill_tile_cycles``, ``test=framing``; placed timing of the top
+   * - Reload gather register before the FIFO, and ten stored beats in place of nine
+     - In run T2 a slice's beat crossed up to 685 um of the south band and the slice select decode in one cycle into the FIFO entries, which missed by up to 557 ps (same record, section Reload gather). The register adds a cycle to the pull round trip, so the FIFO grows to eight entries and the pull credits to ten to keep a beat a cycle.
+     - ``test=workload`` figure ``reload_tile_cycles``, ``test=backpressure``
+   * - North half of the reload side reset from the north band's copy, AXI4 read channels held low by the AXI4 port's reset flop
+     - In run T2 the single reload reset flop in the south band served the size table, request path, read router and register file in the north, and its tree crossed the slice row (up to 355 ps missed). ``axi_arvalid`` and ``axi_rready`` were held by the NPU port's flop on the south edge and missed by 156 ps (same record, section Resets and port blocks). Both copies leave reset on the same edge, so no cycle changes.
+     - ``test=resets``; the random-start simulation of the resets
+   * - Clock gates of the top's registers wider than 256 bits split into groups of at most 128 data bits
+     - Under the clock trunk tried on the placement of run T2, each reload FIFO entry gate clocked 1,033 flops spread over about 930 um of the south band and took 280 to 315 ps. The tree of run T3 reached 318.7 ps of skew against 120 ps (Top trial: synthesis and placement, sections Second floorplan and Flow run). A group's flops lie under about an eighth of the south edge.
+     - insertion-delay and skew script on the flat design
+   * - One spill broadcast register a bit for all four slices in place of a west and an east copy
+     - With a copy for each pair of slices the path from a capture slot to the far pair is up to 588 um even with each copy beside its pair, and in run T2 the copies stood beside their capture slots, so the spill inputs of slices 0 and 3 missed by about 80 ps (same record, sections Spill broadcast and Two causes in the placement). One register at the centre of its four slice pins is within 353 um of every slice and of its slot, and 1,024 flops fewer. The register must be placed there by the flow.
+     - ``test=workload`` figure ``spill_tile_cycles``; placed timing of the top

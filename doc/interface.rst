@@ -478,7 +478,7 @@ The SRAM contents are kept, and the valid vectors make them unreachable.
 
 From the second rising edge of ``core_clk`` after ``core_rst_n`` falls until the codec has left reset, ``npu_spill_ready``, ``npu_req_ready``, ``npu_reload_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid`` and ``axi_rready`` are low. They fall at a clock edge, never between edges, so the NPU can sample them flop to flop. A transfer accepted before that edge is taken by logic that is still running, and is then lost with the rest of the codec's state. The codec leaves reset, and ``npu_spill_ready`` and ``npu_req_ready`` may rise, no later than the eighth rising edge of ``core_clk`` after ``core_rst_n`` rises. A transfer offered in the first cycle after the rise waits for ready.
 
-The NoC's AXI4 port must be reset with ``core_rst_n``, because an AXI4 burst cannot be abandoned. Likewise ``csr_ack`` is low from the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls until the front end has left reset.
+The NoC's AXI4 port must be reset with ``core_rst_n``, because an AXI4 burst cannot be abandoned. Likewise ``csr_ack`` is low from the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls until the front end has left reset. At power-up the front end's flops start in an unknown state, and ``csr_ack`` and ``csr_rdata`` are not defined before that edge. A master must not take an acknowledge there. A request raised earlier and held high through the reset is performed once the front end has left reset.
 
 A reset of one domain alone has these outcomes.
 
@@ -514,7 +514,9 @@ Every exchange across the boundary is a pulse or a word with a valid bit, paced 
      - 16 words, returned by ``cr_data_credit``
      - the words of each read in order
    * - reload beats (``rl_tile_ready``, ``rl_pull``, ``rl_valid``, ``rl_data``, ``rl_slot``, ``rl_beat``, ``rl_error``)
-     - none
+     - 10 pulls, one returned as each beat leaves the reload pins
      - ``rl_tile_ready`` pulses once per decoded tile; the top pulls the eight beats of one tile before it pulls from another slice
+
+The top takes reload beats in the order of its pulls, so every slice must answer a pull after the same number of cycles. Ten pulls keep a beat a cycle for a round trip of up to ten cycles, of which the slice takes four from its ``rl_pull`` flop to its ``rl_valid`` flop.
 
 At 32 lanes a slice takes one tile every 32 cycles and returns one every 32 cycles, both at once. At 16 lanes each rate halves.

@@ -8,8 +8,8 @@ What is seen at the ports and registers is specified in the interface specificat
 Data flow
 ---------
 
-* Spill. The spill port registers each 1024-bit beat, checks its framing and passes it through a 2-beat skid buffer to the dispatch. The dispatch sends each tile whole to the next slice in round-robin order that has room for eight beats, and broadcasts the data bus to all four slices through registered repeaters. The slice codes the tile into its block buffer, and the top's write engine allocates DRAM space, writes the block over AXI4 and updates the size table in dispatch order.
-* Reload. A request names a slot and a tile. The top looks the tile up in the reload context of the size table, corrects the entry and issues one read burst. The read data is routed by ID to the slice that owns the slot, which decodes one row a cycle into its staging SRAMs. The top pulls whole tiles from the slices into a reload FIFO behind the reload stream.
+* Spill. The spill port registers each 1024-bit beat, checks its framing and passes it through a 2-beat skid buffer to the dispatch. The dispatch sends each tile whole to the next slice in round-robin order that has room for eight beats, and broadcasts the data bus to all four slices through one register a bit, which is placed at the centre of its four slice pins. The slice codes the tile into its block buffer, and the top's write engine allocates DRAM space, writes the block over AXI4 and updates the size table in dispatch order.
+* Reload. A request names a slot and a tile. The top looks the tile up in the reload context of the size table, corrects the entry and issues one read burst. The read data is routed by ID to the slice that owns the slot, which decodes one row a cycle into its staging SRAMs. The top pulls whole tiles from the slices through a gather register into a reload FIFO behind the reload stream.
 * Registers. A four-phase front end in the ``reg_clk`` domain passes each access over a synchronised handshake to the register file in the ``core_clk`` domain.
 
 Rates
@@ -59,8 +59,8 @@ The input buffer is 48 rows because the top sends a tile only when the slice has
 Top
 ---
 
-* Spill port and dispatch in the south band, next to the NPU pins.
-* Reload FIFO of nine beats behind the reload pins, which covers the nine cycles between a pull and its beat, with a registered and replicated read side so that ``npu_reload_ready`` loads only a few flops.
+* Spill port and dispatch in the south band, next to the NPU pins. Sixteen copies of the capture slots' read select each drive 64 data bits, so no single flop steers the whole beat across the edge.
+* Reload gather register and FIFO behind the reload pins. The gather register takes each beat from the 4:1 slice multiplexer, which can then stand between the four slices' pins, and the FIFO has eight entries. With the two output registers the top stores ten beats, because a pull returns its place ten cycles later (four in the slice and six at the top, one of them the gather register). The read side is registered and replicated so that ``npu_reload_ready`` loads only a few flops.
 * Size table in two ``fakeram7_2048x39``, one per context, with a 2048-bit valid vector per context in flops. The spill context takes updates while the reload context serves lookups, so the two never compete for one SRAM.
 * Write engine, read engine and AXI4 port registers in the north-east corner.
 * Register front end, register file and reset synchronisers by the west edge.
@@ -116,8 +116,9 @@ Clocks and resets
 * Setup uncertainty is 21 ps and hold uncertainty 8 ps, with 5% on-chip variation early and late on cells and nets.
 * Insertion delay is at most 650 ps from the clock port to every flop and SRAM clock pin, with skew of at most 120 ps, at every corner. A slice's own tree takes about 300 ps, so the top's trunk gets 650 - 300 - 40 = 310 ps, the 40 ps covering the late derate. The trunk is a balanced tree along the north band, and the south band's registers take the clock through the channels. SRAM clock pins hang on the register tree.
 * Each reset is synchronised in its own domain, assertion and release alike. ASAP7 has no scan flop with an asynchronous reset, so control state takes a synchronous reset and datapath registers take none. Port valid and ready outputs are held low from a ``core_clk`` flop, so they fall at a clock edge.
+* ``core_rst_n`` has three synchronisers, one for the logic and one beside each port group (NPU ports on the south edge, AXI4 ports in the north-east corner). Two stages follow the logic's synchroniser, and the second is copied for each group of logic, so that no reset tree crosses the slice row. Two copies in the south band reset the spill port and dispatch, and the request and reload ports. The north copy resets the write engine, the size table, the request path, the read router and the register file. Every copy and each slice leave reset on the same edge. ``axi_arvalid`` and ``axi_rready`` are held low by the AXI4 group's flop, like the write channels.
 * Full scan with mux-D flops. Eight chains a slice and four at the top give ``scan_in[35:0]`` and ``scan_out[35:0]``, chains 8s to 8s+7 running through slice s. No chain mixes clock domains or ends on a synchroniser's first stage.
-* Clock gates are ICG cells behind a wrapper with the test enable on ``scan_en``.
+* Clock gates are ICG cells behind a wrapper with the test enable on ``scan_en``. A register of the top wider than 256 bits (spill capture slots, reload gather register, FIFO entries and output registers) is gated in groups of at most 128 data bits in pin order, each group from its own gate on the shared enable, so that no gate's tree spans the south edge.
 
 Budgets
 -------
@@ -136,7 +137,7 @@ Budgets
      - input buffer 12,288, reload input 4,096, staging write buffers, unpacker window and pipeline
    * - top flops
      - about 15,000
-     - valid vectors 4,096, reload FIFO 9,400, skid buffer and port registers
+     - valid vectors 4,096, reload gather register, FIFO and output registers 11,400, skid buffer and port registers
    * - NPU stream ports
      - 320 ps in and out (390 ps in the revision)
      - requirements; the base is closed to 390 ps already

@@ -16,8 +16,7 @@ module acc_dispatch #(
   output logic          beat_take,
 
   output logic [3:0]    sp_valid,
-  output logic [1023:0] sp_data_west,
-  output logic [1023:0] sp_data_east,
+  output logic [1023:0] sp_data,
   input  logic [3:0]    sp_credit,
 
   output logic          queue_push,
@@ -146,12 +145,11 @@ module acc_dispatch #(
     end
   end
 
-  // One copy of the beat register serves each pair of slices, so the bus crosses the south
-  // band from the middle in two halves. Filler beats repeat whatever the head holds, because
-  // the tile's entry is cleared anyway.
+  // One beat register a bit serves all four slices. Placed at the centre of its four slice
+  // pins it is within reach of each of them and of its capture slot. Filler beats repeat
+  // whatever the head holds, because the tile's entry is cleared anyway.
   always_ff @(posedge core_clk) begin
-    sp_data_west <= beat_data;
-    sp_data_east <= beat_data;
+    sp_data <= beat_data;
   end
 
   // DISPATCH ORDER

@@ -27,12 +27,17 @@ module acc_reload_port (
 );
 
   // SIZES
-  // The FIFO and the two output registers hold 9 beats. That covers the pull round trip, which is 5 cycles
+  // The FIFO and the two output registers hold 10 beats. That covers the pull round trip, which is 6 cycles
   // here and 4 in the slice from its rl_pull flop to its rl_valid flop.
-  localparam int STORED_BEATS  = 9;
+  localparam int STORED_BEATS  = 10;
   localparam int SELECT_COPIES = 16;
   localparam int BEAT_WIDTH    = 1033;
   localparam int GROUP_WIDTH   = 1024 / SELECT_COPIES;
+
+  // Wide registers are clocked in groups of 128 data bits in pin order, each group from its own gate, so no
+  // gate drives a tree along the whole south edge. The slot, beat and error fields have a gate of their own.
+  localparam int GATE_WIDTH  = 128;
+  localparam int GATE_GROUPS = 1024 / GATE_WIDTH;
 
   // TILE READY COUNTS
   logic [3:0]      tile_ready_q;
@@ -168,6 +173,41 @@ module acc_reload_port (
 
   assign gather_beat[BEAT_WIDTH-1:1024] = {source[0], rl_slot[source[0]], rl_beat[source[0]], rl_error[source[0]]};
 
+  // GATHER REGISTER
+  // The multiplexer of each bit stands between its four slice pins and this register near the reload pins,
+  // so neither crossing spans the south band in one cycle with the select decode.
+  logic                  gathered_valid;
+  logic [BEAT_WIDTH-1:0] gathered_beat;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      gathered_valid <= 1'b0;
+    end else begin
+      gathered_valid <= gather_valid;
+    end
+  end
+
+  for (genvar g = 0; g <= GATE_GROUPS; g++) begin : g_gathered
+    localparam int LOW   = GATE_WIDTH * g;
+    localparam int WIDTH = (g == GATE_GROUPS) ? BEAT_WIDTH - LOW : GATE_WIDTH;
+
+    logic             group_clock;
+    logic [WIDTH-1:0] captured;
+
+    acc_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (gather_valid),
+      .scan_en   (scan_en),
+      .gated_clk (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      captured <= gather_beat[LOW +: WIDTH];
+    end
+
+    assign gathered_beat[LOW +: WIDTH] = captured;
+  end
+
   // TRANSFER AT THE PINS
   // Only the valid flop, the select copies and transfer_q load npu_reload_ready.
   logic                     valid_q;
@@ -184,23 +224,35 @@ module acc_reload_port (
   logic [FIFO_DEPTH-1:0]                 write_pointer;
   logic [FIFO_DEPTH-1:0]                 read_pointer;
   logic [3:0]                            count;
-  logic [FIFO_DEPTH-1:0]                 entry_clock;
   logic [FIFO_DEPTH-1:0][BEAT_WIDTH-1:0] entry;
   logic [BEAT_WIDTH-1:0]                 head;
   logic                                  pop;
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic                  write;
     logic [BEAT_WIDTH-1:0] stored;
 
-    acc_clock_gate u_entry_gate (
-      .clk       (core_clk),
-      .enable    (gather_valid && write_pointer[i]),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clock[i])
-    );
+    assign write = gathered_valid && write_pointer[i];
 
-    always_ff @(posedge entry_clock[i]) begin
-      stored <= gather_beat;
+    for (genvar g = 0; g <= GATE_GROUPS; g++) begin : g_group
+      localparam int LOW   = GATE_WIDTH * g;
+      localparam int WIDTH = (g == GATE_GROUPS) ? BEAT_WIDTH - LOW : GATE_WIDTH;
+
+      logic             group_clock;
+      logic [WIDTH-1:0] captured;
+
+      acc_clock_gate u_entry_gate (
+        .clk       (core_clk),
+        .enable    (write),
+        .scan_en   (scan_en),
+        .gated_clk (group_clock)
+      );
+
+      always_ff @(posedge group_clock) begin
+        captured <= gathered_beat[LOW +: WIDTH];
+      end
+
+      assign stored[LOW +: WIDTH] = captured;
     end
 
     assign entry[i] = stored;
@@ -219,13 +271,13 @@ module acc_reload_port (
       read_pointer  <= FIFO_DEPTH'(1);
       count         <= '0;
     end else begin
-      if (gather_valid) begin
+      if (gathered_valid) begin
         write_pointer <= {write_pointer[FIFO_DEPTH-2:0], write_pointer[FIFO_DEPTH-1]};
       end
       if (pop) begin
         read_pointer <= {read_pointer[FIFO_DEPTH-2:0], read_pointer[FIFO_DEPTH-1]};
       end
-      count <= count + 4'(gather_valid) - 4'(pop);
+      count <= count + 4'(gathered_valid) - 4'(pop);
     end
   end
 
@@ -241,21 +293,30 @@ module acc_reload_port (
   assign pop = |load;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic                  out_clock;
     logic [BEAT_WIDTH-1:0] out_register;
 
     assign full_effective[lane] = full[lane] && !(transfer_q && (select_previous == 1'(lane)));
     assign load[lane] = !full_effective[lane] && (load_lane == 1'(lane)) && (count != 4'd0);
 
-    acc_clock_gate u_out_gate (
-      .clk       (core_clk),
-      .enable    (load[lane]),
-      .scan_en   (scan_en),
-      .gated_clk (out_clock)
-    );
+    for (genvar g = 0; g <= GATE_GROUPS; g++) begin : g_group
+      localparam int LOW   = GATE_WIDTH * g;
+      localparam int WIDTH = (g == GATE_GROUPS) ? BEAT_WIDTH - LOW : GATE_WIDTH;
 
-    always_ff @(posedge out_clock) begin
-      out_register <= head;
+      logic             group_clock;
+      logic [WIDTH-1:0] captured;
+
+      acc_clock_gate u_out_gate (
+        .clk       (core_clk),
+        .enable    (load[lane]),
+        .scan_en   (scan_en),
+        .gated_clk (group_clock)
+      );
+
+      always_ff @(posedge group_clock) begin
+        captured <= head[LOW +: WIDTH];
+      end
+
+      assign out_register[LOW +: WIDTH] = captured;
     end
 
     assign out_beat[lane] = out_register;

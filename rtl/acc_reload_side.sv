@@ -2,7 +2,9 @@
 module acc_reload_side (
   input  logic                 core_clk,
   input  logic                 rst_n,
+  input  logic                 north_rst_n,
   input  logic                 port_block,
+  input  logic                 axi_block,
   input  logic                 reg_clk,
   input  logic                 reg_rst_n,
   input  logic                 scan_en,
@@ -128,7 +130,7 @@ module acc_reload_side (
 
   acc_size_table u_size_table (
     .core_clk             (core_clk),
-    .rst_n                (rst_n),
+    .rst_n                (north_rst_n),
     .scan_en              (scan_en),
     .update_valid         (tbl_upd_valid),
     .update_tile          (tbl_upd_tile),
@@ -165,8 +167,8 @@ module acc_reload_side (
 
   acc_request_path u_request_path (
     .core_clk                (core_clk),
-    .rst_n                   (rst_n),
-    .port_block              (port_block),
+    .rst_n                   (north_rst_n),
+    .port_block              (axi_block),
     .scan_en                 (scan_en),
     .result_valid            (result_valid),
     .result_tag              (result_tag),
@@ -198,8 +200,8 @@ module acc_reload_side (
   // READ ROUTER
   acc_read_router u_read_router (
     .core_clk       (core_clk),
-    .rst_n          (rst_n),
-    .port_block     (port_block),
+    .rst_n          (north_rst_n),
+    .port_block     (axi_block),
     .scan_en        (scan_en),
     .axi_rid        (axi_rid),
     .axi_rdata      (axi_rdata),
@@ -245,7 +247,7 @@ module acc_reload_side (
   // OLD LAYER IDLE
   // Every stage shows its request until the next stage holds it, so the registered flag never rises early.
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!north_rst_n) begin
       old_reload_idle <= 1'b0;
     end else begin
       old_reload_idle <= !old_request_waiting && !lookup_pending && !reads_pending;
@@ -280,7 +282,7 @@ module acc_reload_side (
 
   acc_register_file u_register_file (
     .core_clk                (core_clk),
-    .rst_n                   (rst_n),
+    .rst_n                   (north_rst_n),
     .xfer_request            (xfer_request),
     .xfer_write              (xfer_write),
     .xfer_address            (xfer_address),

@@ -64,22 +64,44 @@ module acc_spill_port (
   logic [2:0]    slot_beat      [2];
   logic          slot_layer_end [2];
 
+  // Each slot spans the whole south edge, so its clock is gated in groups of 128 data bits in pin
+  // order, and the tree of each gate stays local. All gates of a slot share its enable.
+  localparam int GATE_WIDTH  = 128;
+  localparam int GATE_GROUPS = 1024 / GATE_WIDTH;
+
   for (genvar i = 0; i < 2; i++) begin : g_slot
-    logic          slot_clock;
+    logic          field_clock;
     logic [1023:0] data;
     logic [10:0]   tile;
     logic [2:0]    beat;
     logic          layer_end;
 
-    acc_clock_gate u_gate (
+    for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_group
+      logic                  group_clock;
+      logic [GATE_WIDTH-1:0] captured;
+
+      acc_clock_gate u_gate (
+        .clk       (core_clk),
+        .enable    (capture[i]),
+        .scan_en   (scan_en),
+        .gated_clk (group_clock)
+      );
+
+      always_ff @(posedge group_clock) begin
+        captured <= npu_spill_data[GATE_WIDTH*g +: GATE_WIDTH];
+      end
+
+      assign data[GATE_WIDTH*g +: GATE_WIDTH] = captured;
+    end
+
+    acc_clock_gate u_field_gate (
       .clk       (core_clk),
       .enable    (capture[i]),
       .scan_en   (scan_en),
-      .gated_clk (slot_clock)
+      .gated_clk (field_clock)
     );
 
-    always_ff @(posedge slot_clock) begin
-      data      <= npu_spill_data;
+    always_ff @(posedge field_clock) begin
       tile      <= npu_spill_tile;
       beat      <= npu_spill_beat;
       layer_end <= npu_spill_layer_end;
@@ -191,6 +213,22 @@ module acc_spill_port (
     end
   end
 
+  // DATA SELECT COPIES
+  // Sixteen copies of read_slot select the data, 64 bits each, so the net that spans the south edge
+  // is take_slot with 16 loads. read_slot itself serves the control only.
+  localparam int SELECT_COPIES = 16;
+  localparam int SELECT_WIDTH  = 1024 / SELECT_COPIES;
+
+  logic [SELECT_COPIES-1:0] data_slot;  // copies of read_slot
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      data_slot <= '0;
+    end else begin
+      data_slot <= data_slot ^ {SELECT_COPIES{take_slot}};
+    end
+  end
+
   // CANDIDATE BEAT
   // A beat stored in this cycle is offered at once, with the flags just formed.
   logic             fresh;
@@ -198,7 +236,6 @@ module acc_spill_port (
 
   assign fresh          = held & (write_slot == read_slot) & ~stored[read_slot];
   assign beat_valid     = present[read_slot];
-  assign beat_data      = read_slot ? slot_data[1] : slot_data[0];
   assign beat_tile      = slot_tile[read_slot];
   assign beat_flags     = fresh ? new_flags : slot_flags[read_slot];
   assign beat_start     = beat_flags[0];
@@ -206,6 +243,10 @@ module acc_spill_port (
   assign beat_last      = beat_flags[2];
   assign beat_layer_end = beat_flags[3];
   assign beat_abort     = beat_flags[4];
+
+  for (genvar g = 0; g < SELECT_COPIES; g++) begin : g_data
+    assign beat_data[SELECT_WIDTH*g +: SELECT_WIDTH] = data_slot[g] ? slot_data[1][SELECT_WIDTH*g +: SELECT_WIDTH] : slot_data[0][SELECT_WIDTH*g +: SELECT_WIDTH];
+  end
 
   // READY
   // Ready stays high only while the slots can take the beat now at the pins and one more,

@@ -74,11 +74,16 @@ module acc_top (
   logic npu_block;
   logic axi_block;
 
-  acc_reset_sync u_core_reset (
-    .clk         (core_clk),
-    .async_rst_n (core_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (core_synced_n)
+  // The core reset reaches only the distribution registers below, which are scan flops in test, so it takes
+  // no scan bypass. A bypass merged into their input logic left a path from the pin that the functional mode
+  // could not cut.
+  acc_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_core_reset (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (core_rst_n),
+    .sync_out (core_synced_n)
   );
 
   acc_reset_sync u_npu_block (
@@ -105,7 +110,7 @@ module acc_top (
   logic [3:0] slice_rst_n;
   logic       south_rst_n;
   logic       north_rst_n;
-  logic       reload_rst_n;
+  logic       reload_rst_n;   // request and reload ports in the south band
 
   always_ff @(posedge core_clk) begin
     reset_stage  <= core_synced_n;
@@ -185,8 +190,7 @@ module acc_top (
   );
 
   // DISPATCH
-  logic [1023:0] dispatch_west;
-  logic [1023:0] dispatch_east;
+  logic [1023:0] dispatch_data;
   logic [3:0]    dispatch_credit;
   logic          queue_push;
   logic [10:0]   queue_tile;
@@ -213,8 +217,7 @@ module acc_top (
     .beat_abort       (beat_abort),
     .beat_take        (beat_take),
     .sp_valid         (sp_valid),
-    .sp_data_west     (dispatch_west),
-    .sp_data_east     (dispatch_east),
+    .sp_data          (dispatch_data),
     .sp_credit        (dispatch_credit),
     .queue_push       (queue_push),
     .queue_tile       (queue_tile),
@@ -226,10 +229,7 @@ module acc_top (
     .count_spill_tile (count_spill_tile)
   );
 
-  assign sp_data[0] = dispatch_west;
-  assign sp_data[1] = dispatch_west;
-  assign sp_data[2] = dispatch_east;
-  assign sp_data[3] = dispatch_east;
+  assign sp_data = {4{dispatch_data}};
 
   // PER-SLICE CONTROL STAGES
   logic [3:0]      desc_valid_north;
@@ -386,7 +386,9 @@ module acc_top (
   acc_reload_side u_reload_side (
     .core_clk           (core_clk),
     .rst_n              (reload_rst_n),
+    .north_rst_n        (north_rst_n),
     .port_block         (npu_block),
+    .axi_block          (axi_block),
     .reg_clk            (reg_clk),
     .reg_rst_n          (reg_rst_n),
     .scan_en            (scan_en),
