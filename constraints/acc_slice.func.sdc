@@ -31,7 +31,12 @@ set core [at_mean_arrival core_clk]
 # The top takes 60% of the period on each crossing, and every slice port is registered at the slice edge.
 set boundary 425
 
+# Every input comes from a top register, whose clock-to-output alone exceeds 30 ps at the fast corner. Hold
+# beyond that is the top's to repair, where there is room; padded inside the slice against 0 ps, the inputs'
+# hold cells took the whole setup window at the slow corner.
+set earliest 30
+
 set_input_delay {*}$core -max $boundary [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$core -min $earliest [all_inputs -no_clocks]
 set_output_delay {*}$core -max $boundary [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -31,7 +31,10 @@ set core [at_mean_arrival core_clk]
 # In shift every slice port keeps 20% of the shift period outside, as the ports of the top do.
 set boundary 2000
 
+# As in the functional mode, the top's registers give every input at least 30 ps.
+set earliest 30
+
 set_input_delay {*}$core -max $boundary [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$core -min $earliest [all_inputs -no_clocks]
 set_output_delay {*}$core -max $boundary [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]

@@ -24,17 +24,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
-# slice port budgets: the top takes 60% of the period on every crossing
+# slice port budgets: the top takes 60% of the period on every crossing, and its registers give every input
+# at least 30 ps
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.425]
+input_ns = [0.030, 0.425]
 output_ns = [0.0, 0.425]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_pct = [0.0, 20.0]
+input_pct = [0.3, 20.0]
 output_pct = [0.0, 20.0]
 
 [[timing.port]]

@@ -41,9 +41,13 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
 }
-set cell_area [setting CELL_AREA $cell_area]
 set utilization [expr {[setting UTILIZATION 56] / 100.0}]
-puts [format "standard-cell area %.0f um2 at a utilization of %.0f%%" $cell_area [expr {100 * $utilization}]]
+puts [format "standard-cell area %.0f um2 from synthesis" $cell_area]
+
+# Scan insertion and placement repair add about 3% to the netlist's area, so the outline is sized for the area
+# that run R4 measured after them (57.9% where the outline followed the netlist).
+set outline_area [setting CELL_AREA 16029.0]
+puts [format "outline sized for %.0f um2 at a utilization of %.0f%%" $outline_area [expr {100 * $utilization}]]
 
 # OUTLINE
 # The core stands back from the die so that straps and rails end short of the edge pins.
@@ -82,7 +86,7 @@ puts [format "hold zone %.1f um beside each SRAM for %d inputs" $hold_zone [expr
 
 # The height follows the columns and the width the area. A small netlist still gets the keep-outs and 40 um of
 # logic between the columns.
-set core_width [expr {($cell_area / $utilization + $sram_area) / $core_height}]
+set core_width [expr {($outline_area / $utilization + $sram_area) / $core_height}]
 set least_width [expr {2 * ($sram_width + $halo_x + $hold_zone) + 40.0}]
 set die_width [snap_up [expr {max($core_width, $least_width) + 2 * $margin_x}] $x_step]
 puts [format "slice outline %.3f x %.3f um" $die_width $die_height]

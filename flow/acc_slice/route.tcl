@@ -4,6 +4,36 @@ source [file join [file dirname [info script]] .. common.tcl]
 set ::clock_tree_built 1
 read_stage 4_cts
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching input and its logic. The inputs get one ahead of the repairs,
+# which then count its delay (added after hold repair, it cost one input path 37 ps and the setup check), and
+# again after them for any input whose buffer a repair took out.
+proc buffer_inputs {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+            continue
+        }
+        if {[$bterm getName] in $clock_ports} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -buffer_name port_buffer -net_name port_net
+        puts "buffer on input [$bterm getName]"
+    }
+}
+
 # GLOBAL ROUTE
 # ALLOW_CONGESTION=1 goes on to detailed routing despite overflow, to count what it leaves.
 set congestion [expr {[setting ALLOW_CONGESTION 0] ? "-allow_congestion" : ""}]
@@ -11,36 +41,16 @@ global_route -congestion_report_file [file join $out_dir 5_route.congestion.rpt]
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+buffer_inputs
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin [setting HOLD_MARGIN 6]
 
-# PORT BUFFERS
-# Sign-off wants a buffer between every switching input and its logic. Most inputs have one from hold repair;
-# the rest drive a gate directly and get one here.
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
-        continue
-    }
-    if {[$bterm getName] in $clock_ports} {
-        continue
-    }
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        continue
-    }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-        -buffer_name port_buffer -net_name port_net
-    puts "buffer on input [$bterm getName]"
-}
+# Setup and hold are repaired in one call, so that the hold cells on the inputs are sized against the setup
+# left to them, with a small hold margin because hold inside the slice reads a few ps worse in flat timing than
+# alone. Repaired one after the other, the hold cells of a few input paths took all of it. At the default
+# price of area the repair stopped 3.4 ps short on the pre-scan's sums with a third of the free area unused.
+set_opt_config -area_per_period 10
+repair_timing -setup_margin 0 -hold_margin [setting HOLD_MARGIN 6]
+buffer_inputs
 
 # SCAN ENABLE SLEW
 # The scan enable is held constant in both modes, so the timer gives its tree no slew and repair passes it by,

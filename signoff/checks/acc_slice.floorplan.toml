@@ -4,7 +4,7 @@ die_height_um = 164.97
 
 # UTILIZATION
 # Standard cells after scan insertion and before the tree, over the core less the SRAMs.
-utilization_pct = [54.0, 58.0]
+utilization_pct = [55.0, 57.0]
 utilization_skip_masters = ["TAPCELL*", "FILLER*", "DECAP*"]
 
 # MACROS
