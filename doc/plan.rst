@@ -19,7 +19,7 @@ The period is 709 ps (1/1.41 GHz). The spill stream carries one beat a cycle, wh
 
 With ``LANES`` = 16 a row takes two cycles in the coder and the unpacker and both rates halve. The coded format is the same at either lane count.
 
-The reload latency budget is seven cycles from an accepted request to ``axi_arvalid``. The request path uses five: request register (0), transport to the north band (1), table read (2), SEC-DED correction (3), address add and AR register (4), so ``axi_arvalid`` rises in cycle 5.
+The reload latency budget is seven cycles from an accepted request to ``axi_arvalid``. The request path uses six: request pin register (0), transport to the departure register beside the table SRAMs in the north band (1), table read (2), SEC-DED correction (3), address add into the slice's request queue (4), round-robin grant and AR register (5), so ``axi_arvalid`` rises in cycle 6. The request crosses the slice row in the cycle that decides its departure, so the table addresses and the valid-row select start from a flop beside the SRAMs.
 
 Slice
 -----
@@ -157,7 +157,7 @@ Budgets
      - SLVT at most 35% of cells
      - requirements; LVT unrestricted
    * - reload latency
-     - 5 cycles against a limit of 7
+     - 6 cycles against a limit of 7
      - request path above
 
 Revision with AXI4 on the east edge

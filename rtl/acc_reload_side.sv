@@ -85,9 +85,9 @@ module acc_reload_side (
   logic        old_request_waiting;
   logic        slot_free_valid;
   logic [4:0]  slot_free_slot;
-  logic        depart_valid;
-  logic [4:0]  depart_slot;
-  logic [10:0] depart_tile;
+  logic        head_go;
+  logic [4:0]  head_slot;
+  logic [10:0] head_tile;
   logic [3:0]  queue_release;
 
   acc_request_port u_request_port (
@@ -105,9 +105,9 @@ module acc_reload_side (
     .slot_free_valid     (slot_free_valid),
     .slot_free_slot      (slot_free_slot),
     .queue_release       (queue_release),
-    .depart_valid        (depart_valid),
-    .depart_slot         (depart_slot),
-    .depart_tile         (depart_tile)
+    .head_go             (head_go),
+    .head_slot           (head_slot),
+    .head_tile           (head_tile)
   );
 
   // SIZE TABLE
@@ -140,9 +140,9 @@ module acc_reload_side (
     .spill_ctx            (spill_ctx),
     .inject_data          (inject_data),
     .inject_check         (inject_check),
-    .lookup_valid         (depart_valid),
-    .lookup_tile          (depart_tile),
-    .lookup_tag           (depart_slot),
+    .lookup_valid         (head_go),
+    .lookup_tile          (head_tile),
+    .lookup_tag           (head_slot),
     .lookup_pending       (lookup_pending),
     .result_valid         (result_valid),
     .result_tag           (result_tag),

@@ -19,9 +19,9 @@ module acc_request_port (
 
   input  logic [3:0]  queue_release,
 
-  output logic        depart_valid,
-  output logic [4:0]  depart_slot,
-  output logic [10:0] depart_tile
+  output logic        head_go,
+  output logic [4:0]  head_slot,
+  output logic [10:0] head_tile
 );
 
   // PIN REGISTERS
@@ -71,10 +71,7 @@ module acc_request_port (
   logic [1:0][10:0] held_tile;
   logic [1:0]       held_new;
   logic             head_valid;
-  logic [4:0]       head_slot;
-  logic [10:0]      head_tile;
   logic             head_new;
-  logic             head_go;
   logic             push;
   logic             pop;
 
@@ -210,21 +207,8 @@ module acc_request_port (
     end
   end
 
-  // DEPARTURE REGISTER
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      depart_valid <= 1'b0;
-    end else begin
-      depart_valid <= head_go;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    depart_slot <= head_slot;
-    depart_tile <= head_tile;
-  end
-
   // OLD REQUESTS
-  assign old_request_waiting = (taken && !layer_hold) || (held[0] && !held_new[0]) || (held[1] && !held_new[1]) || depart_valid;
+  // A request that has gone stands in the size table's lookup register, and the table's pending flag covers it.
+  assign old_request_waiting = (taken && !layer_hold) || (held[0] && !held_new[0]) || (held[1] && !held_new[1]);
 
 endmodule

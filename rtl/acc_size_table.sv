@@ -90,6 +90,26 @@ module acc_size_table (
     update_ctx_q   <= swap_q ? !spill_ctx : spill_ctx;
   end
 
+  // LOOKUP REGISTER
+  // The request port's departure register stands here beside the SRAMs, so the SRAM addresses and the row
+  // select start from a local flop. The request crosses the slice row in the cycle that forms it.
+  logic        lookup_valid_q;
+  logic [10:0] lookup_tile_q;
+  logic [4:0]  lookup_tag_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lookup_valid_q <= 1'b0;
+    end else begin
+      lookup_valid_q <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    lookup_tile_q <= lookup_tile;
+    lookup_tag_q  <= lookup_tag;
+  end
+
   // REGISTER ACCESS ARBITRATION
   // A register access waits for a cycle without update, lookup or swap, so codec updates are served first.
   logic op_pending;
@@ -97,7 +117,7 @@ module acc_size_table (
   logic op_is_read;
   logic op_uses_sram;
 
-  assign op_go = op_pending && !update_valid_q && !lookup_valid && !swap && !swap_q;
+  assign op_go = op_pending && !update_valid_q && !lookup_valid_q && !swap && !swap_q;
   assign op_is_read = op_command == COMMAND_READ;
   assign op_uses_sram = op_command != COMMAND_CLEAR;
 
@@ -139,7 +159,7 @@ module acc_size_table (
 
   for (genvar c = 0; c < 2; c++) begin : g_port
     assign update_hits[c] = update_valid_q && !update_clear_q && (update_ctx_q == 1'(c));
-    assign lookup_hits[c] = lookup_valid && (reload_ctx == 1'(c));
+    assign lookup_hits[c] = lookup_valid_q && (reload_ctx == 1'(c));
     assign op_hits[c]     = op_go && op_uses_sram && (op_ctx == 1'(c));
 
     assign sram_enable[c] = update_hits[c] || lookup_hits[c] || op_hits[c];
@@ -149,7 +169,7 @@ module acc_size_table (
       if (update_hits[c]) begin
         sram_address[c] = update_tile_q;
       end else if (lookup_hits[c]) begin
-        sram_address[c] = lookup_tile;
+        sram_address[c] = lookup_tile_q;
       end else begin
         sram_address[c] = op_tile;
       end
@@ -204,8 +224,8 @@ module acc_size_table (
     always_comb begin
       if (bit_write && (bit_write_ctx == 1'(c))) begin
         row_select[c] = bit_write_tile[10:5];
-      end else if (lookup_valid) begin
-        row_select[c] = lookup_tile[10:5];
+      end else if (lookup_valid_q) begin
+        row_select[c] = lookup_tile_q[10:5];
       end else begin
         row_select[c] = op_tile[10:5];
       end
@@ -291,15 +311,15 @@ module acc_size_table (
       read_lookup <= 1'b0;
       read_op     <= 1'b0;
     end else begin
-      read_lookup <= lookup_valid;
+      read_lookup <= lookup_valid_q;
       read_op     <= op_go && op_is_read;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    read_ctx    <= lookup_valid ? reload_ctx : op_ctx;
-    read_column <= lookup_valid ? lookup_tile[4:0] : op_tile[4:0];
-    read_tag    <= lookup_tag;
+    read_ctx    <= lookup_valid_q ? reload_ctx : op_ctx;
+    read_column <= lookup_valid_q ? lookup_tile_q[4:0] : op_tile[4:0];
+    read_tag    <= lookup_tag_q;
     for (int c = 0; c < 2; c++) begin
       if (pending_write && (pending_ctx == 1'(c)) && (pending_row == row_select[c])) begin
         read_row[c] <= row_bus[c];
@@ -348,6 +368,6 @@ module acc_size_table (
     result_uncorrectable <= decode_uncorrectable;
   end
 
-  assign lookup_pending = read_lookup || result_valid;
+  assign lookup_pending = lookup_valid_q || read_lookup || result_valid;
 
 endmodule
