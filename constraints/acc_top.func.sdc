@@ -70,8 +70,9 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[35]}]
 
 # RESETS
 # Each reset gets an input delay on its own clock, so that every register it reaches has a clock, and the bound below takes the place of that clock's check.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$register 0 [get_ports reg_rst_n]
+# The delay counts from the clock's edge at the port, not from the tree's mean arrival like the data ports' budgets, because the bound ignores clock latency and would otherwise take the whole tree as path delay.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 
 # Both resets assert asynchronously, so the path from each pin is bounded to the functional core period of 709 ps rather than timed to a clock edge.
 set_max_delay 709 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]

@@ -14,6 +14,7 @@ set scan_round_trips {acc_top}
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_inverter INVx2_ASAP7_75t_L
 set scan_enable_fanout 20
+set scan_stop_reach 300.0
 
 proc scan_error {text} {
   error "scan: $text"
@@ -276,6 +277,61 @@ proc stitch_scan_chains {} {
     dict lappend domains $clock $inst
   }
 
+  # Stops on the slice chains
+  # A slice chain runs from its port on the west edge to its slice and back, and in the functional mode its ports
+  # keep 20% of the period outside like any other. A chain whose slice stands far from its ports therefore passes
+  # through top flops on the way, about one every scan_stop_reach, which leave the top's own chains for it.
+  set stops {}
+  if {$level eq "acc_top"} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set reach [expr {$::scan_stop_reach * $dbu}]
+    set free [dict get $domains core_clk]
+    foreach slice $::scan_slices {
+      set inst [$block findInst $slice]
+      if {$inst eq "NULL"} {
+        scan_error "no slice $slice"
+      }
+      set base [expr {[string index $slice end] * $::scan_chains_per_slice}]
+      for {set k 0} {$k < $::scan_chains_per_slice} {incr k} {
+        set chain [expr {$base + $k}]
+        foreach {direction pin_name slice_pin} [list in "scan_in\[$chain\]" "scan_in\[$k\]" out "scan_out\[$chain\]" "scan_out\[$k\]"] {
+          set box [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBBox]
+          set port_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          lassign [[$inst findITerm $slice_pin] getAvgXY] ok x y
+          if {!$ok} {
+            scan_error "$slice/$slice_pin has no place"
+          }
+          set slice_point [list $x $y]
+          lassign [expr {$direction eq "in" ? [list $port_point $slice_point] : [list $slice_point $port_point]}] from to
+          lassign $from x0 y0
+          lassign $to x1 y1
+          set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / $reach)}]
+          set taken {}
+          for {set j 1} {$j <= $count} {incr j} {
+            set px [expr {$x0 + ($x1 - $x0) * $j / ($count + 1)}]
+            set py [expr {$y0 + ($y1 - $y0) * $j / ($count + 1)}]
+            set best -1
+            set nearest 0
+            set index 0
+            foreach flop $free {
+              lassign [$flop getLocation] fx fy
+              set distance [expr {abs($fx - $px) + abs($fy - $py)}]
+              if {$best < 0 || $distance < $nearest} {
+                set best $index
+                set nearest $distance
+              }
+              incr index
+            }
+            lappend taken [lindex $free $best]
+            set free [lreplace $free $best $best]
+          }
+          dict set stops $chain $direction $taken
+        }
+      }
+    }
+    dict set domains core_clk $free
+  }
+
   # Serpentine order
   # The flops of a domain are ordered in horizontal bands, alternately left to right and right to left, and the
   # order is cut into chains of equal length, so each chain is a compact run of neighbours.
@@ -342,33 +398,66 @@ proc stitch_scan_chains {} {
     }
     puts "scan: $count flops of $clock in [llength $ports] chains"
   }
-  close $report
-
   # Chains through the slices
   if {$level eq "acc_top"} {
     foreach slice $::scan_slices {
       set inst [$block findInst $slice]
-      if {$inst eq "NULL"} {
-        scan_error "no slice $slice"
-      }
       set base [expr {[string index $slice end] * $::scan_chains_per_slice}]
       for {set k 0} {$k < $::scan_chains_per_slice} {incr k} {
         set chain [expr {$base + $k}]
+        set previous [scan_port_net "scan_in\[$chain\]"]
+        set position 0
+        foreach flop [dict get $stops $chain in] {
+          [$flop findITerm SI] connect $previous
+          set previous [scan_output_net [$flop findITerm QN]]
+          puts $report "$chain\t$position\t[$flop getName]\tcore_clk\t[expr {$position % 2}]"
+          incr position
+        }
         set input [$inst findITerm "scan_in\[$k\]"]
-        set net [scan_port_net "scan_in\[$chain\]"]
-        if {[$input getNet] ne $net} {
+        if {[$input getNet] ne $previous} {
           $input disconnect
-          $input connect $net
+          $input connect $previous
         }
+
+        # The slice's chain repeats its input, so only the stops' count decides the end cell.
         set output [$inst findITerm "scan_out\[$k\]"]
+        set out_stops [dict get $stops $chain out]
         set bterm [$block findBTerm "scan_out\[$chain\]"]
-        if {[$output getNet] eq "NULL" || [$output getNet] ne [$bterm getNet]} {
-          scan_free_output "scan_out\[$chain\]"
-          $bterm connect [scan_output_net $output]
+        if {$position + [llength $out_stops] == 0} {
+          if {[$output getNet] eq "NULL" || [$output getNet] ne [$bterm getNet]} {
+            scan_free_output "scan_out\[$chain\]"
+            $bterm connect [scan_output_net $output]
+          }
+          continue
         }
+        if {[$output getNet] ne "NULL" && [$output getNet] eq [$bterm getNet]} {
+          $bterm disconnect
+        } else {
+          scan_free_output "scan_out\[$chain\]"
+        }
+        set previous [scan_output_net $output]
+        foreach flop $out_stops {
+          [$flop findITerm SI] connect $previous
+          set previous [scan_output_net [$flop findITerm QN]]
+          puts $report "$chain\t$position\t[$flop getName]\tcore_clk\t[expr {$position % 2}]"
+          incr position
+        }
+        set master [expr {$position % 2 ? $::scan_inverter : $::scan_buffer}]
+        set end [odb::dbInst_create $block [scan_master $master] [scan_unique_name scan_out_${chain}_]]
+        [$end findITerm A] connect $previous
+        set out_net [odb::dbNet_create $block [scan_unique_name scan_out_${chain}_net_]]
+        [$end findITerm Y] connect $out_net
+        $bterm connect $out_net
+        if {[llength $out_stops]} {
+          scan_place $end {*}[[lindex $out_stops end] getLocation]
+        } else {
+          scan_place $end {*}[lrange [$output getAvgXY] 1 2]
+        }
+        puts "scan: chain $chain passes [llength [dict get $stops $chain in]] top flops in and [llength $out_stops] out"
       }
     }
   }
+  close $report
 
   # Scan enable tree
   # The enable's loads are split in halves along the longer side until a group fits one buffer, which stands at

@@ -16,16 +16,23 @@ read_stage 2_floorplan
 # under the slices, and the buses between them can spread over the band's whole height.
 #
 # Registers keep their module in their names, but gates do not. A register takes the band of its module, and a
-# gate the band that most of its neighbours have, over nets of at most 32 pins, starting from the registers,
-# the ports (NPU to the port band, AXI and register port north) and the slices' pins (spill and reload south,
-# block words and read words north). Cells that nothing reaches go north, where most of the logic is.
+# gate the side of the slice row that its cone of logic reaches, as below. The gates whose cones reach both sides
+# take the band that most of their neighbours have, starting from the registers, the ports (NPU to the port band,
+# AXI and register port north) and the slices' pins (spill and reload south, block words and read words north).
+# In the neighbours' vote a net of more than 32 pins, such as a select or reset tree that synthesis buffered,
+# casts one vote for the band that most of its cells have. Cells that nothing reaches go north, where most of the
+# logic is.
 proc band_of_cells {modules} {
     set block [ord::get_db_block]
     set sides [dict keys $modules]
     set anchors {}
+    set wide {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+        if {[$net getSigType] ne "SIGNAL"} {
             continue
+        }
+        if {[llength [$net getITerms]] > 32} {
+            dict set wide $net 1
         }
         set votes {}
         foreach side $sides {
@@ -54,10 +61,11 @@ proc band_of_cells {modules} {
         if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
             continue
         }
-        set name [$inst getName]
+        set name [string map {\\ ""} [$inst getName]]
         dict for {side names} $modules {
             foreach module $names {
-                if {[string match $module.* $name]} {
+                if {[string match $module.* $name] || [string match "$module\\\[*" $name] ||
+                        [string match "$module\$*" $name]} {
                     set band($inst) $side
                     break
                 }
@@ -71,6 +79,110 @@ proc band_of_cells {modules} {
         }
     }
 
+    # Cones. Each gate learns which sides of the slice row its cone reaches: the registers, slice pins and ports
+    # behind it (fan-in) and ahead of it (fan-out). A gate whose fan-in lies on one side stands on that side, and
+    # otherwise one whose fan-out does, so that a path that must cross the row crosses it once. Below the row a
+    # gate joins the half that it drives. Gates banded by their neighbours alone sent the size table's row select
+    # south with the departure register, and gates banded by the most of their loads sent the request control
+    # across the row and back.
+    set bit {port 1 south 2 north 4}
+    set is_open {}
+    foreach inst $open {
+        dict set is_open $inst 1
+    }
+    array set fan_in {}
+    array set fan_out {}
+    array set in_mask {}
+    array set out_mask {}
+    foreach inst $open {
+        set in_mask($inst) 0
+        set out_mask($inst) 0
+        set fan_in($inst) {}
+        set fan_out($inst) {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set output [$iterm isOutputSignal]
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || [$other isOutputSignal] == $output} {
+                    continue
+                }
+                set mask 0
+                if {[[$cell getMaster] getName] eq "acc_slice"} {
+                    switch -glob [[$other getMTerm] getName] {
+                        sp_* - rl_* { set mask 2 }
+                        cw_* - cr_* { set mask 4 }
+                    }
+                } elseif {[info exists band($cell)]} {
+                    set mask [dict get $bit $band($cell)]
+                } elseif {[dict exists $is_open $cell]} {
+                    lappend [expr {$output ? "fan_out" : "fan_in"}]($inst) $cell
+                }
+                if {$output} {
+                    set out_mask($inst) [expr {$out_mask($inst) | $mask}]
+                } else {
+                    set in_mask($inst) [expr {$in_mask($inst) | $mask}]
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                switch -glob [$bterm getName] {
+                    npu_* { set mask 1 }
+                    axi_* - csr_* { set mask 4 }
+                    default { set mask 0 }
+                }
+                if {$output} {
+                    set out_mask($inst) [expr {$out_mask($inst) | $mask}]
+                } else {
+                    set in_mask($inst) [expr {$in_mask($inst) | $mask}]
+                }
+            }
+        }
+    }
+    foreach {masks neighbours} {in_mask fan_in out_mask fan_out} {
+        for {set round 0} {$round < 200} {incr round} {
+            set changed 0
+            foreach inst $open {
+                set mask [set ${masks}($inst)]
+                foreach other [set ${neighbours}($inst)] {
+                    set mask [expr {$mask | [set ${masks}($other)]}]
+                }
+                if {$mask != [set ${masks}($inst)]} {
+                    set ${masks}($inst) $mask
+                    set changed 1
+                }
+            }
+            if {!$changed} {
+                break
+            }
+        }
+    }
+    set still {}
+    foreach inst $open {
+        set side ""
+        foreach mask [list $in_mask($inst) $out_mask($inst)] {
+            if {$mask == 4} {
+                set side north
+                break
+            } elseif {$mask != 0 && ($mask & 4) == 0} {
+                set side below
+                break
+            }
+        }
+        if {$side eq "north"} {
+            set band($inst) north
+        } elseif {$side eq "below"} {
+            set below [expr {($out_mask($inst) & 3) ? ($out_mask($inst) & 3) : ($in_mask($inst) & 3)}]
+            set band($inst) [expr {$below == 2 ? "south" : "port"}]
+        } else {
+            lappend still $inst
+        }
+    }
+    set open $still
+
+    # The rest, whose cones reach both sides both ways, vote with their neighbours.
     while {[llength $open]} {
         set votes $anchors
         dict for {net count} $anchors {
@@ -79,6 +191,22 @@ proc band_of_cells {modules} {
                 if {[info exists band($other)]} {
                     dict set votes $net $band($other) [expr {[dict get $votes $net $band($other)] + 1}]
                 }
+            }
+            if {[dict exists $wide $net]} {
+                set tally [dict get $votes $net]
+                set best ""
+                set most 0
+                foreach side $sides {
+                    if {[dict get $tally $side] > $most} {
+                        set best $side
+                        set most [dict get $tally $side]
+                    }
+                    dict set tally $side 0
+                }
+                if {$best ne ""} {
+                    dict set tally $best 1
+                }
+                dict set votes $net $tally
             }
         }
         set still {}
@@ -153,18 +281,19 @@ proc band_groups {bands} {
     return [dict values $groups]
 }
 
+# The top's own registers go with what they reset or serve: the reset distribution by its branch, the per-slice
+# stages by the slice edge they face, and the layer control beside the table.
 set groups [band_groups [band_of_cells {
     port {
-        u_spill_port u_npu_block
+        u_spill_port u_npu_block reload_rst_n
         u_reload_side.u_reload_port u_reload_side.u_request_port
     }
     south {
-        u_dispatch u_broadcast_* u_valid_*
+        u_dispatch south_rst_n g_stage\[*\].u_credit
     }
     north {
-        u_write_engine u_axi_block
-        u_reload_side.u_size_table u_reload_side.u_read_router u_reload_side.u_request_path
-        u_reload_side.u_register_file u_reload_side.u_csr_frontend
+        u_write_engine u_axi_block u_reload_side u_layer_control north_rst_n slice_rst_n u_core_reset
+        g_stage\[*\].u_descriptor_valid g_stage\[*\].u_descriptor g_stage\[*\].u_pull_credit
     }
 }]]
 
@@ -180,6 +309,149 @@ foreach group $groups {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
+
+# REPEATER REGISTERS
+# A register between a driver and loads far from it has the same wire length anywhere on the way, so global
+# placement leaves it by whichever end pulled hardest, and one side of it then takes the whole distance in a
+# cycle. The broadcast registers of the spill bus, the read router's stage, the stages that carry the dispatch
+# order north, the write data's pin registers and the slices' reset registers are therefore set at the centre of
+# the box round their driver and loads, outside the slice row, before the chains are stitched.
+proc centre_repeaters {patterns min_span} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set row_low [$core yMax]
+    set row_high [$core yMin]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "acc_slice"} {
+            set row_low [expr {min($row_low, [[$inst getBBox] yMin])}]
+            set row_high [expr {max($row_high, [[$inst getBBox] yMax])}]
+        }
+    }
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set name [$inst getName]
+        set match 0
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set match 1
+                break
+            }
+        }
+        if {!$match} {
+            continue
+        }
+
+        # ASAP7's scan flops have only QN, so an inverter or buffer after the register goes with it and its
+        # loads count as the register's.
+        set xs {}
+        set ys {}
+        set followers {}
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "D"} {
+                lappend nets $net driver
+            } elseif {$pin in {Q QN}} {
+                foreach other [$net getITerms] {
+                    set cell [$other getInst]
+                    if {$cell ne $inst && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+                        lappend followers $cell
+                        set output [[$cell findITerm Y] getNet]
+                        if {$output ne "NULL"} {
+                            lappend nets $output loads
+                        }
+                    }
+                }
+                lappend nets $net loads
+            }
+        }
+        foreach {net role} $nets {
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || $cell in $followers} {
+                    continue
+                }
+                if {($role eq "driver") != [$other isOutputSignal]} {
+                    continue
+                }
+                lassign [$other getAvgXY] ok x y
+                if {$ok} {
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set x_low [tcl::mathfunc::min {*}$xs]
+        set x_high [tcl::mathfunc::max {*}$xs]
+        set y_low [tcl::mathfunc::min {*}$ys]
+        set y_high [tcl::mathfunc::max {*}$ys]
+        if {max($x_high - $x_low, $y_high - $y_low) < $min_span * $dbu} {
+            continue
+        }
+
+        set master [$inst getMaster]
+        set x [expr {($x_low + $x_high) / 2 - [$master getWidth] / 2}]
+        set y [expr {($y_low + $y_high) / 2 - [$master getHeight] / 2}]
+        if {$y + [$master getHeight] > $row_low && $y < $row_high} {
+            set y [expr {$y < ($row_low + $row_high) / 2 ? $row_low - [$master getHeight] : $row_high}]
+        }
+        set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+        set y [expr {max([$core yMin], min($y, [$core yMax] - [$master getHeight]))}]
+        foreach cell [concat [list $inst] $followers] {
+            $cell setLocation [expr {int($x)}] [expr {int($y)}]
+        }
+        incr moved
+    }
+    puts "repeater registers set at the centre of their nets: $moved"
+}
+
+centre_repeaters {u_dispatch.sp_data* u_reload_side.u_read_router.stage_* u_queue_push.* u_queue_entry.*
+    u_queue_return.* u_write_engine.u_data.axi_wdata* slice_rst_n*} 120
+
+# PORT BLOCKS
+# The synchronisers that hold a port's valid and ready outputs low in reset stand among those ports. Global
+# placement drew the AXI port's towards the reset pin on the west edge, 270 um from the nearest AXI pin.
+foreach {pattern ports} {u_axi_block.* {axi_*valid axi_*ready} u_npu_block.* {npu_*valid npu_*ready}} {
+    set block [ord::get_db_block]
+    set xs {}
+    set ys {}
+    foreach bterm [$block getBTerms] {
+        foreach port $ports {
+            if {[string match $port [$bterm getName]]} {
+                set box [$bterm getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set core [$block getCoreArea]
+    set y [expr {max([$core yMin], min($y, [$core yMax] - 1000))}]
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $inst setLocation [expr {int($x)}] [expr {int($y)}]
+        }
+    }
+}
+
 
 hook POST_GLOBAL_PLACE_TCL
 

@@ -170,11 +170,10 @@ def main():
             count = len(per_slice)
             if sorted(per_slice) != list(range(count)):
                 raise Failure(f"{args.slice_chains} does not hold chains 0 to {count - 1}")
+            # A slice chain can pass top flops on its way, which the level's map lists under the same chain.
             for index in range(args.slices):
                 for chain, length in per_slice.items():
-                    if index * count + chain in lengths:
-                        raise Failure(f"chain {index * count + chain} is in both maps")
-                    lengths[index * count + chain] = length
+                    lengths[index * count + chain] = lengths.get(index * count + chain, 0) + length
 
         ports = read_ports(args.netlist[0], args.level)
         for name in ("scan_in", "scan_out", *args.clock, *args.high):
