@@ -682,6 +682,25 @@ task automatic test_oneslice();
   end
   wait_idle(20000, "oneslice ready in runs");
   u_reload.low_run_max = 0;
+
+  // Ten beats of two slice 0 tiles take every reload FIFO place while ready is low, so all eight slots
+  // of slice 1 are decoded and announced before the first pull reaches that slice.
+  u_reload.ready_percent = 0;
+  request(0, random_below(32));
+  request(0, random_below(32));
+  while (u_request.pending() > 0) begin
+    @(posedge core_clk);
+  end
+  cycles(2 * 40 + 200);
+  for (int k = 0; k < 8; k++) begin
+    request(1, random_below(32));
+  end
+  while (u_request.pending() > 0) begin
+    @(posedge core_clk);
+  end
+  cycles(8 * 40 + 300);
+  u_reload.ready_percent = 100;
+  wait_idle(4000, "oneslice eight tiles behind a full reload FIFO");
   check_counters("oneslice", 0);
 endtask
 
@@ -739,8 +758,79 @@ task automatic test_backpressure();
   end
   note($sformatf("%0d blocks moved to a 4 KiB boundary, %0d requests accepted for a busy slot",
                  u_scoreboard.boundary_moves, u_scoreboard.slot_waits));
+
+  // Wide records in every fourth tile, at a position in the dispatch order that moves every 32 tiles, with
+  // the write side reading at full rate. Two records that each complete two words while the top reads the
+  // slice fill a block-buffer queue, and the coder then waits in the cycle after the last row of a tile.
+  u_memory.awready_percent = 100;
+  u_memory.wready_percent = 100;
+  u_memory.arready_percent = 100;
+  u_memory.rvalid_percent = 100;
+  u_memory.r_interleave = 0;
+  u_reload.ready_percent = 100;
+  u_spill.gap_percent = 0;
+  u_request.gap_percent = 0;
+  if (codec::encoded_words(tile_wide_rows(2, 8)) != 30 || codec::encoded_words(tile_wide_rows(1, 6)) != 31) begin
+    fail("backpressure: a wide-row tile does not code to its planned length");
+  end
+  for (int i = 0; i < 384; i++) begin
+    bit wide;
+    wide = (i % 4) == (i / 32) % 4;
+    spill(600 + i, !wide ? tile_t'(0) : (i % 8 < 4) ? tile_wide_rows(2, 8) : tile_wide_rows(1, 6), i == 383);
+  end
+  wait_spill_done();
+  for (int i = 0; i < 384; i += 4) begin
+    request(random_below(4), 600 + i + (i / 32) % 4);
+  end
+  wait_idle(20000, "backpressure wide rows");
   check_counters("backpressure", 0);
 endtask
+
+// Zero rows up to lead, a literal row of the given length, 34-byte literal rows, and two repeated rows at
+// the end. With lead 2 and 8 bytes, or lead 1 and 6 bytes, rows 13 and 29 start at byte 30 of a word and
+// each completes two words.
+function automatic tile_t tile_wide_rows(int lead, int lead_bytes);
+  tile_t tile;
+  word_t previous;
+  int narrow [4];
+  int wide [4] = '{8, 8, 8, 8};
+  int remaining;
+  remaining = lead_bytes - 2;
+  for (int group = 0; group < 4; group++) begin
+    narrow[group] = (remaining > 6) ? 6 : remaining;
+    remaining -= narrow[group];
+  end
+  previous = '0;
+  for (int row = 0; row < 32; row++) begin
+    if (row == lead) begin
+      previous = literal_row(previous, narrow);
+    end else if (row > lead && row < 30) begin
+      previous = literal_row(previous, wide);
+    end
+    tile[256*row +: 256] = previous;
+  end
+  return tile;
+endfunction
+
+// The row after previous whose groups need exactly the given numbers of planes.
+function automatic word_t literal_row(word_t previous, int planes [4]);
+  word_t current;
+  for (int group = 0; group < 4; group++) begin
+    int marked;
+    marked = random_below(8);
+    for (int i = 0; i < 8; i++) begin
+      logic [7:0] code;
+      int lane;
+      lane = 8*group + i;
+      code = (planes[group] == 0) ? 8'd0 : 8'(random_below(1 << planes[group]));
+      if (i == marked && planes[group] > 0) begin
+        code[planes[group] - 1] = 1;
+      end
+      current[8*lane +: 8] = previous[8*lane +: 8] + codec::unzigzag(code);
+    end
+  end
+  return current;
+endfunction
 
 // FRAMING
 task automatic test_framing();
