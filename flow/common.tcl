@@ -108,20 +108,24 @@ proc snap_up {value step} {
 }
 
 # LAYERS
+# The top's trunk crosses the die from the west edge, so its clock runs on M6 and M7 alone (12 ohm/um against 19
+# on M5); in a trial tree that took about 20 ps off the way to the slices.
 set top_layer [dict get {acc_slice M6 acc_top M7} $level]
+set clock_layers [dict get {acc_slice M4-M6 acc_top M6-M7} $level]
 
 # M2 keeps half its tracks for pin access.
 proc set_layers {} {
-    set_routing_layers -signal M2-$::top_layer -clock M4-$::top_layer
+    set_routing_layers -signal M2-$::top_layer -clock $::clock_layers
     set_global_routing_layer_adjustment M2 0.5
     set_global_routing_layer_adjustment M3-$::top_layer 0.25
 }
 
 # WIRE VALUES
-# The platform's clock wire (51 ohm/um) is a mix of low layers; trees here run on M5 and M6 (19 and 12 ohm/um).
+# The platform's clock wire (51 ohm/um) is a mix of low layers; trees here run on M5 and M6 in a slice and on M6
+# and M7 at the top (19, 12 and 13 ohm/um).
 proc set_wires {} {
     source $::platform_dir/setRC.tcl
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer [dict get {acc_slice M5 acc_top M6} $::level]
 }
 
 # CONSTRAINTS

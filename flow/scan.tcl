@@ -430,12 +430,19 @@ proc stitch_scan_chains {} {
           }
           continue
         }
-        if {[$output getNet] ne "NULL" && [$output getNet] eq [$bterm getNet]} {
-          $bterm disconnect
+        # Where the slice drove the port directly, the port keeps its net and the slice's pin gets a new one, so
+        # that the port's net keeps the port's name in the netlist and the parasitics.
+        set out_net [$bterm getNet]
+        if {$out_net ne "NULL" && [$output getNet] eq $out_net} {
+          $output disconnect
+          set previous [odb::dbNet_create $block [scan_unique_name scan_net_]]
+          $output connect $previous
         } else {
           scan_free_output "scan_out\[$chain\]"
+          set previous [scan_output_net $output]
+          set out_net [odb::dbNet_create $block [scan_unique_name scan_out_${chain}_net_]]
+          $bterm connect $out_net
         }
-        set previous [scan_output_net $output]
         foreach flop $out_stops {
           [$flop findITerm SI] connect $previous
           set previous [scan_output_net [$flop findITerm QN]]
@@ -445,9 +452,7 @@ proc stitch_scan_chains {} {
         set master [expr {$position % 2 ? $::scan_inverter : $::scan_buffer}]
         set end [odb::dbInst_create $block [scan_master $master] [scan_unique_name scan_out_${chain}_]]
         [$end findITerm A] connect $previous
-        set out_net [odb::dbNet_create $block [scan_unique_name scan_out_${chain}_net_]]
         [$end findITerm Y] connect $out_net
-        $bterm connect $out_net
         if {[llength $out_stops]} {
           scan_place $end {*}[[lindex $out_stops end] getLocation]
         } else {

@@ -4,6 +4,35 @@ source [file join [file dirname [info script]] .. common.tcl]
 set ::clock_tree_built 1
 read_stage 4_cts
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching input and its logic. The inputs get one ahead of the repairs,
+# which then count its delay, and again after them for any input whose buffer a repair took out.
+proc buffer_inputs {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+            continue
+        }
+        if {[$bterm getName] in $clock_ports} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -buffer_name port_buffer -net_name port_net
+        puts "buffer on input [$bterm getName]"
+    }
+}
+
 # GLOBAL ROUTE
 # ALLOW_CONGESTION=1 goes on to detailed routing despite overflow, to count what it leaves.
 set congestion [expr {[setting ALLOW_CONGESTION 0] ? "-allow_congestion" : ""}]
@@ -11,59 +40,32 @@ global_route -congestion_report_file [file join $out_dir 5_route.congestion.rpt]
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+buffer_inputs
 
 # REPAIR
-# ROUTE_REPAIR=0 leaves timing as the tree stage left it. With setup hundreds of ps short, repair here doubled
-# the buffers in the south band and the incremental route then overflowed.
+# ROUTE_REPAIR=0 leaves timing as the tree stage left it. Electrical repair is left to the tree stage: on the
+# global routes it rebuffered 34,000 nets of the stream buses with chains of small buffers (40,373 inserted).
 if {[setting ROUTE_REPAIR 1]} {
-    repair_design
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin [setting HOLD_MARGIN 6]
 }
-
-# PORT BUFFERS
-# Sign-off wants a buffer between every switching input and its logic; inputs that still drive logic directly
-# get one here.
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-    }
-}
-
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
-        continue
-    }
-    if {[$bterm getName] in $clock_ports} {
-        continue
-    }
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        continue
-    }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-        -buffer_name port_buffer -net_name port_net
-    puts "buffer on input [$bterm getName]"
-}
-
-# SCAN CONTROL SLEW
-# The scan controls are held constant in both modes, so the timer gives their trees no slew and repair passes
-# them by, while sign-off still checks it. The case analysis is lifted for one slew repair.
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports {scan_en scan_mode}]
-}
-set_mode func
-repair_design -slew_margin 20
-read_constraints
+buffer_inputs
 
 detailed_placement
 global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc [file join $out_dir 5_route.drc.rpt]
+
+# ROUTED ECO
+# Timed on extracted wires, the tree clocks the top's registers some 80 ps after the slices' own registers, and
+# the stream paths miss by up to 131 ps. The tree is evened out on its routed wires first (WNS -109 ps, hold
+# -10 ps), and then timing is repaired in routed rounds, each routed and extracted again and kept only if it
+# gains (WNS -83 ps, hold met).
+set rules $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+repair_clock_tree -rounds 2 -extract_args [list -ext_model_file $rules]
+repair_routed_timing -rounds [setting ECO_ROUNDS 3] -hold_margin 3 -extract_args [list -ext_model_file $rules]
 
 filler_placement $filler_masters
 global_connect
