@@ -86,7 +86,39 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - not routed
      - not recorded
      - `top_trial`_
+   * - R5 (commit 028f98e, sign-off at 57c6a49)
+     - acc_slice
+     - final (fill, GDS, views), whole sign-off passed
+     - +2.8
+     - 0
+     - +5.2
+     - none
+     - 0
+     - 17,329
+     - `slice_final`_
+   * - T4 to T11 (commits 1664d5c to 7efdeee)
+     - acc_top
+     - placement
+     - -336.7 to -25.4
+     - -110,700 to -92
+     - -6.7
+     - none at the trial route
+     - not routed
+     - 16,596 (T11)
+     - `top_place`_
+   * - T12 (commit df6944a)
+     - acc_top
+     - final (fill, GDS), routed ECO
+     - -82.4
+     - -36,910
+     - +3.4
+     - none left
+     - 0
+     - not recorded
+     - `top_route`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst
 .. _top_trial: top_trial.rst
+.. _top_place: top_place.rst
+.. _top_route: top_route.rst

@@ -3,15 +3,15 @@ acc_slice,bench_lanes,32
 acc_slice,bench_reload_ar_cycles,6
 acc_slice,bench_reload_tile_cycles,32
 acc_slice,bench_spill_tile_cycles,32
-acc_slice,cell_area_um2,17143.4
-acc_slice,core_area_um2,37028.7
-acc_slice,die_area_um2,37415.2
+acc_slice,cell_area_um2,17328.6
+acc_slice,core_area_um2,38019.9
+acc_slice,die_area_um2,38412.9
 acc_slice,excepted_endpoints,0
 acc_slice,exceptions,2
-acc_slice,hold_slack_ns,0.003306
+acc_slice,hold_slack_ns,0.004571
 acc_slice,period_ns,0.709
-acc_slice,power_mw,80.5376
-acc_slice,setup_slack_ns,0.010179
+acc_slice,power_mw,81.6734
+acc_slice,setup_slack_ns,0.007082
 acc_slice,synth_cells,70029
 acc_slice,timed_endpoints,125982
-acc_slice,wire_length_um,906101
+acc_slice,wire_length_um,910296

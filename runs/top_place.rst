@@ -1,7 +1,7 @@
 Top placement: bands by cone, repeater registers, the changed RTL
 ==================================================================
 
-Runs T4 to T10 took the top from a placed WNS of -559.9 ps (T2) to -49.0 ps. Each run was timed at the slow corner from the placement's own estimate, with ideal clocks, and its failing endpoints were grouped by register. The slice's views are those of run R5.
+Runs T4 to T11 took the top from a placed WNS of -559.9 ps (T2) to -25.4 ps. Each run was timed at the slow corner from the placement's own estimate, with ideal clocks, and its failing endpoints were grouped by register. The slice's views are those of run R5.
 
 Placement script
 ----------------
@@ -83,8 +83,15 @@ T8 placed the RTL of commit 72ce60c (select copies, gather register, reset split
      - -0.25
      - 7
      - AXI port block, ``slice_rst_n``
+   * - T11
+     - 7efdeee
+     - as T10, port blocks by their ports, slice reset registers centred
+     - -25.4
+     - -0.09
+     - 5
+     - AXI valid and ready outputs
 
-T10's seven endpoints are the AXI valid and ready outputs (-49.0 to -29.0 ps), whose reset synchroniser global placement drew towards the reset pin on the west edge, 270 um from the nearest AXI pin, and ``slice_rst_n[3]`` (-42.7 ps), whose register stood by the core reset synchroniser in the west. The next placement sets the port blocks' synchronisers among their ports and centres the slices' reset registers. The trial global route of T10 asks for at most 104% of a gcell's tracks, with no track over 115%.
+T10's seven endpoints are the AXI valid and ready outputs (-49.0 to -29.0 ps), whose reset synchroniser global placement drew towards the reset pin on the west edge, 270 um from the nearest AXI pin, and ``slice_rst_n[3]`` (-42.7 ps), whose register stood by the core reset synchroniser in the west. T11 sets the port blocks' synchronisers among their ports and centres the slices' reset registers, which leaves five AXI valid and ready outputs between -25.4 and -10.9 ps, within 5% of the period. The trial global routes of T10 and T11 ask for at most 104% of a gcell's tracks, with no track over 115%.
 
 Scan ports
 ----------

@@ -31,12 +31,34 @@ report = "build/signoff/acc_slice/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement; the slices' scan inputs of chains 8 to 31 are rewired to top flops on the way from their pins"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronised by two flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reload_side.u_csr_frontend.xfer_request", "u_reload_side.u_register_file.xfer_ack"]
+reason = "four-phase request and acknowledge of the register port, each through two flops in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reload_side.u_csr_frontend.xfer_write", "u_reload_side.u_csr_frontend.xfer_address", "u_reload_side.u_csr_frontend.xfer_wdata"]
+to = ["u_reload_side.u_register_file.access_write", "u_reload_side.u_register_file.access_index", "u_reload_side.u_register_file.access_data"]
+reason = "held in reg_clk flops while the request is high, and taken in core_clk only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reload_side.u_register_file.xfer_rdata"]
+to = ["u_reload_side.u_csr_frontend.csr_rdata"]
+reason = "held in core_clk flops while the acknowledge is high, and taken in reg_clk only after the synchronised acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32-bit words at word-aligned byte addresses, so the two low address bits are not decoded"
