@@ -179,6 +179,36 @@ proc write_stage {name} {
     write_def [file join $::out_dir $name.def]
 }
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching input and its logic. The route stages insert them ahead of
+# their repairs, which then count their delay (added after hold repair, one cost a slice input 37 ps), and again
+# after them for any input whose buffer a repair took out.
+proc buffer_inputs {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+            continue
+        }
+        if {[$bterm getName] in $clock_ports} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+            -buffer_name port_buffer -net_name port_net
+        puts "buffer on input [$bterm getName]"
+    }
+}
+
 # SRAM CLOCKS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked far from the registers. Their clock
 # pins come off the clock before the tree is built and go back after it, each behind a buffer of its own that

@@ -4,36 +4,6 @@ source [file join [file dirname [info script]] .. common.tcl]
 set ::clock_tree_built 1
 read_stage 4_cts
 
-# PORT BUFFERS
-# Sign-off wants a buffer between every switching input and its logic. The inputs get one ahead of the repairs,
-# which then count its delay (added after hold repair, it cost one input path 37 ps and the setup check), and
-# again after them for any input whose buffer a repair took out.
-proc buffer_inputs {} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach source [get_property $clock sources] {
-            lappend clock_ports [get_full_name $source]
-        }
-    }
-
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
-            continue
-        }
-        if {[$bterm getName] in $clock_ports} {
-            continue
-        }
-        set loads [$net getITerms]
-        if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-            continue
-        }
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-            -buffer_name port_buffer -net_name port_net
-        puts "buffer on input [$bterm getName]"
-    }
-}
-
 # GLOBAL ROUTE
 # ALLOW_CONGESTION=1 goes on to detailed routing despite overflow, to count what it leaves.
 set congestion [expr {[setting ALLOW_CONGESTION 0] ? "-allow_congestion" : ""}]
