@@ -102,7 +102,8 @@
       "+test=backpressure +seed=8",
       "+test=framing +seed=9",
       "+test=registers +seed=10",
-      "+test=entries +seed=11"
+      "+test=entries +seed=11",
+      "+test=powerup +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -129,6 +129,9 @@ Later architecture changes
    * - North half of the reload side reset from the north band's copy, AXI4 read channels held low by the AXI4 port's reset flop
      - In run T2 the single reload reset flop in the south band served the size table, request path, read router and register file in the north, and its tree crossed the slice row (up to 355 ps missed). ``axi_arvalid`` and ``axi_rready`` were held by the NPU port's flop on the south edge and missed by 156 ps (same record, section Resets and port blocks). Both copies leave reset on the same edge, so no cycle changes.
      - ``test=resets``; the random-start simulation of the resets
+   * - Register requests taken only while ``reg_rst_n``, synchronised in ``core_clk``, is high
+     - At power-up the front end's flops start in an unknown state and can hold the request high until its reset takes hold on the third ``reg_clk`` edge. With ``core_rst_n`` released at its minimum length the register file could leave reset first and perform that request, with the address and data of the start state. The power-up run from random starts failed 11 times in 2,000, each time with ``core_rst_n`` released within 0.1 ns of its minimum.
+     - ``test=powerup``; the random-start simulation of power-up
    * - Clock gates of the top's registers wider than 256 bits split into groups of at most 128 data bits
      - Under the clock trunk tried on the placement of run T2, each reload FIFO entry gate clocked 1,033 flops spread over about 930 um of the south band and took 280 to 315 ps. The tree of run T3 reached 318.7 ps of skew against 120 ps (Top trial: synthesis and placement, sections Second floorplan and Flow run). A group's flops lie under about an eighth of the south edge.
      - insertion-delay and skew script on the flat design

@@ -13,7 +13,7 @@ Clocks
 Resets
 ------
 
-* ``core_rst_n`` and ``reg_rst_n`` may be asserted and released at any time, each alone or both together. Each must stay low for its minimum length (16 ``core_clk`` or 8 ``reg_clk`` cycles) with its clock running.
+* ``core_rst_n`` and ``reg_rst_n`` may be asserted and released at any time, each alone or both together. Each must stay low for its minimum length (16 ``core_clk`` or 8 ``reg_clk`` cycles) with its clock running. At power-up both must be low from the start.
 * The NoC's AXI4 port must be reset with ``core_rst_n``. An AXI4 burst cannot be abandoned, so a NoC port that stays out of reset while the codec resets could be left with a write burst that never completes, or return read data for a request the codec has forgotten.
 * The codec's port outputs fall at a ``core_clk`` edge when it enters reset, never between edges, so the NPU can keep sampling them flop to flop.
 * The register master should be reset with ``reg_rst_n``. A request held high across a ``reg_rst_n`` pulse is taken as a new access.

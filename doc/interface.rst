@@ -480,6 +480,8 @@ From the second rising edge of ``core_clk`` after ``core_rst_n`` falls until the
 
 The NoC's AXI4 port must be reset with ``core_rst_n``, because an AXI4 burst cannot be abandoned. Likewise ``csr_ack`` is low from the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls until the front end has left reset. At power-up the front end's flops start in an unknown state, and ``csr_ack`` and ``csr_rdata`` are not defined before that edge. A master must not take an acknowledge there. A request raised earlier and held high through the reset is performed once the front end has left reset.
 
+Both resets must be low from power-up. The register file takes no new request while ``reg_rst_n`` is low, as seen through two ``core_clk`` flops, so the front end's start state performs no register access at power-up, whichever reset rises first.
+
 A reset of one domain alone has these outcomes.
 
 * ``core_rst_n`` alone: a register access in progress is held and completes after the codec leaves reset, against the reset register values. An access whose acknowledge was already crossing when the reset began may complete during the reset. Because the request may have been performed once before the reset, an access may take effect twice, which no register's behaviour depends on.

@@ -2,6 +2,8 @@
 module acc_register_file (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        reg_rst_n,
+  input  logic        scan_mode,
 
   input  logic        xfer_request,
   input  logic        xfer_write,
@@ -78,6 +80,20 @@ module acc_register_file (
     .sync_out (request_sync)
   );
 
+  // At power-up the front end can show a request from its start state before its own reset has cleared it.
+  // A request is therefore taken only once reg_rst_n has been seen high in this domain.
+  logic front_end_rst_n;
+  logic request_valid;
+
+  acc_reset_sync u_front_end_reset (
+    .clk         (core_clk),
+    .async_rst_n (reg_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (front_end_rst_n)
+  );
+
+  assign request_valid = request_sync && front_end_rst_n;
+
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
@@ -92,7 +108,7 @@ module acc_register_file (
   logic [31:0] access_data;
 
   always_ff @(posedge core_clk) begin
-    if ((state == IDLE) && request_sync) begin
+    if ((state == IDLE) && request_valid) begin
       access_write <= xfer_write;
       access_index <= xfer_address;
       access_data  <= xfer_wdata;
@@ -110,7 +126,7 @@ module acc_register_file (
     end else begin
       case (state)
         IDLE: begin
-          if (request_sync) begin
+          if (request_valid) begin
             state <= EXECUTE;
           end
         end

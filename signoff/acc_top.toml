@@ -39,7 +39,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, each synchronised by two flops in its own domain"
+reason = "asynchronous resets, each synchronised by two flops in its own domain, and reg_rst_n also by two flops in core_clk, where it holds off register requests"
 
 [[crossing]]
 scheme = "synchroniser"

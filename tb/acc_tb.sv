@@ -799,6 +799,7 @@ module acc_tb;
       "registers": test_registers();
       "entries": test_entries();
       "xcheck": test_xcheck();
+      "powerup": test_powerup();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

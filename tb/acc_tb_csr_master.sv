@@ -47,6 +47,14 @@ module acc_tb_csr_master
     return commands.size() == 0 && state == STATE_IDLE;
   endfunction
 
+  // The idle lines carry one access's fields in place of noise, while csr_req stays low.
+  function automatic void hold_lines(bit write, logic [11:0] address, logic [31:0] data);
+    idle_noise = 0;
+    we = write;
+    addr = address;
+    wdata = data;
+  endfunction
+
   task automatic wait_result(output csr_result_t result);
     while (results.size() == 0) begin
       @(posedge clk);

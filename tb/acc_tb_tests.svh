@@ -1224,3 +1224,48 @@ task automatic test_xcheck();
     fail("xcheck: a reset did not reach the window in which the outputs are judged");
   end
 endtask
+
+// POWER-UP
+// Both resets are low from the start of the run and rise in a random order after random lengths, and no access
+// is offered. The idle register lines carry a write of all ones to one register, so that a request raised by
+// the front end's start state before its reset has taken hold changes a register that must read zero.
+task automatic test_powerup();
+  logic [11:0] read_write [10] = '{REG_BASE0_LO, REG_BASE0_HI, REG_LIMIT0, REG_BASE1_LO, REG_BASE1_HI,
+                                   REG_LIMIT1, REG_TABLE_ADDR, REG_TABLE_DATA, REG_INJECT_LO, REG_INJECT_HI};
+  logic [11:0] marked;
+  realtime core_low;
+  realtime reg_low;
+  marked = read_write[random_below(10)];
+
+  // ahead of the first reg_clk edge
+  #0.05;
+  u_csr.hold_lines(1, marked, 32'hFFFF_FFFF);
+
+  // Half the runs release core_rst_n within 0.1 ns of its minimum, while the front end may still be in its
+  // start state. The others spread the release over 60 ns, past that of reg_rst_n.
+  core_low = 16.0 * core_period + (chance(50) ? 0.001 * random_range(1, 100) : 0.001 * random_range(1, 60000));
+  reg_low = 8.0 * reg_period + 0.001 * random_range(1, 10000);
+  note($sformatf("powerup: core_rst_n low %0.3f ns, reg_rst_n low %0.3f ns, %h on the idle lines", core_low,
+                 reg_low, marked));
+  fork
+    begin
+      #(core_low - 0.05);
+      core_rst_n = 1;
+      core_release_time = $realtime;
+    end
+    begin
+      #(reg_low - 0.05);
+      reg_rst_n = 1;
+      reg_release_time = $realtime;
+    end
+  join
+  shadow_reset();
+  cycles(8);
+
+  u_csr.idle_noise = 1;
+  csr_check(REG_ID, "powerup ID");
+  for (int i = 0; i < 10; i++) begin
+    csr_check(read_write[i], "powerup reset value");
+  end
+  check_counters("powerup", 0);
+endtask
