@@ -129,6 +129,12 @@ Later architecture changes
    * - North half of the reload side reset from the north band's copy, AXI4 read channels held low by the AXI4 port's reset flop
      - In run T2 the single reload reset flop in the south band served the size table, request path, read router and register file in the north, and its tree crossed the slice row (up to 355 ps missed). ``axi_arvalid`` and ``axi_rready`` were held by the NPU port's flop on the south edge and missed by 156 ps (same record, section Resets and port blocks). Both copies leave reset on the same edge, so no cycle changes.
      - ``test=resets``; the random-start simulation of the resets
+   * - Reload gather register's clock gates and slice select driven from the pulls, delayed by five edges, in place of the slices' ``rl_valid``
+     - On the routed top of run T12 the four slices' ``rl_valid`` reached the gather register's gate enables across the die in one cycle and missed by 99.6 ps at sign-off, and the queue of pulled slices that chose the select missed by 71.2 ps in the flow's routed timing. A slice answers every pull exactly five edges after the top's ``rl_pull`` flop, so the delayed pulls give both a cycle ahead from local flops. The FIFO's write still follows ``rl_valid``.
+     - ``test=workload`` figure ``reload_tile_cycles``, ``test=backpressure``, ``test=latency``
+   * - A register stage for each slice's coded words beside its pins, ahead of the write engine's gather ports
+     - On run T12 a slice's word crossed up to 590 um to a gather port near the middle of the die in one cycle and missed by 60.2 ps in the flow's routed timing. The stage takes its pins in every cycle, since a gate enable from the slice's valid would arrive as late. It adds a cycle between slice and word buffer, and the ten-entry word buffer still keeps a word a cycle.
+     - ``test=workload`` figure ``spill_tile_cycles``, ``test=backpressure``
    * - Register requests taken only while ``reg_rst_n``, synchronised in ``core_clk``, is high
      - At power-up the front end's flops start in an unknown state and can hold the request high until its reset takes hold on the third ``reg_clk`` edge. With ``core_rst_n`` released at its minimum length the register file could leave reset first and perform that request, with the address and data of the start state. The power-up run from random starts failed 11 times in 2,000, each time with ``core_rst_n`` released within 0.1 ns of its minimum.
      - ``test=powerup``; the random-start simulation of power-up

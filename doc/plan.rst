@@ -60,9 +60,9 @@ Top
 ---
 
 * Spill port and dispatch in the south band, next to the NPU pins. Sixteen copies of the capture slots' read select each drive 64 data bits, so no single flop steers the whole beat across the edge.
-* Reload gather register and FIFO behind the reload pins. The gather register takes each beat from the 4:1 slice multiplexer, which can then stand between the four slices' pins, and the FIFO has eight entries. With the two output registers the top stores ten beats, because a pull returns its place ten cycles later (four in the slice and six at the top, one of them the gather register). The read side is registered and replicated so that ``npu_reload_ready`` loads only a few flops.
+* Reload gather register and FIFO behind the reload pins. The gather register takes each beat from the 4:1 slice multiplexer, which can then stand between the four slices' pins, and the FIFO has eight entries. With the two output registers the top stores ten beats, because a pull returns its place ten cycles later (four in the slice and six at the top, one of them the gather register). The slices answer a pull after a fixed five edges, so the pulls, delayed by as many edges, select the arriving beat and enable the gather register's clock gates, and only the FIFO's write follows ``rl_valid``. The read side is registered and replicated so that ``npu_reload_ready`` loads only a few flops.
 * Size table in two ``fakeram7_2048x39``, one per context, with a 2048-bit valid vector per context in flops. The spill context takes updates while the reload context serves lookups, so the two never compete for one SRAM.
-* Write engine, read engine and AXI4 port registers in the north-east corner.
+* Write engine, read engine and AXI4 port registers in the north-east corner. Each slice's coded words are registered beside its pins before the write engine's two gather ports, which adds a cycle between a slice and the word buffer.
 * Register front end, register file and reset synchronisers by the west edge.
 
 Floorplan

@@ -124,47 +124,36 @@ module acc_reload_port (
   end
 
   // GATHER
-  // The slices answer a pull after the same number of cycles, so beats arrive in the order of the pulls. A
-  // queue of the pulled slices selects each arriving beat from registers, not from the slices' valid wires.
-  localparam int ORDER_DEPTH   = STORED_BEATS;
+  // A slice's rl_valid rises five edges after its rl_pull flop here, and only for a pull. The pulls,
+  // delayed by as many edges, therefore tell which slice's beat can arrive in each cycle, and the
+  // select copies and the gather register's clock gates follow them rather than the slices' valid
+  // wires, which cross the die too late for either. Only the FIFO's write follows rl_valid itself,
+  // so a pull that is not answered leaves a beat in the gather register that is never written.
+  localparam int ARRIVAL_EDGES = 5;
   localparam int GATHER_COPIES = 8;
   localparam int GATHER_WIDTH  = 1024 / GATHER_COPIES;
 
+  logic [ARRIVAL_EDGES-1:0]      arrival;
+  logic [ARRIVAL_EDGES-2:0][1:0] arrival_slice;
   logic                          gather_valid;
   logic [BEAT_WIDTH-1:0]         gather_beat;
-  logic [ORDER_DEPTH-1:0][1:0]   order;
-  logic [ORDER_DEPTH-1:0][1:0]   order_next;
-  logic [3:0]                    order_count;
   logic [GATHER_COPIES-1:0][1:0] source;
 
   assign gather_valid = |rl_valid;
 
-  always_comb begin
-    order_next = order;
-    if (gather_valid) begin
-      for (int i = 0; i < ORDER_DEPTH - 1; i++) begin
-        order_next[i] = order[i + 1];
-      end
-    end
-    if (pull) begin
-      order_next[order_count - 4'(gather_valid)] = pull_slice;
-    end
+  always_ff @(posedge core_clk) begin
+    arrival       <= {arrival[ARRIVAL_EDGES-2:0], |rl_pull};
+    arrival_slice <= {arrival_slice[ARRIVAL_EDGES-3:0], {rl_pull[3] | rl_pull[2], rl_pull[3] | rl_pull[1]}};
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      order_count <= '0;
-      source      <= '0;
+      source <= '0;
     end else begin
-      order_count <= order_count + 4'(pull) - 4'(gather_valid);
       for (int k = 0; k < GATHER_COPIES; k++) begin
-        source[k] <= order_next[0];
+        source[k] <= arrival_slice[ARRIVAL_EDGES-2];
       end
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    order <= order_next;
   end
 
   for (genvar k = 0; k < GATHER_COPIES; k++) begin : g_gather
@@ -196,7 +185,7 @@ module acc_reload_port (
 
     acc_clock_gate u_gate (
       .clk       (core_clk),
-      .enable    (gather_valid),
+      .enable    (arrival[ARRIVAL_EDGES-1]),
       .scan_en   (scan_en),
       .gated_clk (group_clock)
     );

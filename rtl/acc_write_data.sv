@@ -197,6 +197,28 @@ module acc_write_data #(
     end
   end
 
+  // SLICE STAGES
+  // Each slice's words are registered beside its pins before the gather. From a slice pin
+  // to a gather port near the middle of the die is up to 470 um, too far for one cycle with
+  // the slice's clock-to-output. The stage takes its pins in every cycle, since a gate
+  // enable from the slice's valid would arrive as late.
+  logic [3:0]        staged_valid;
+  logic [3:0][255:0] staged_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      staged_valid <= 4'd0;
+      returned     <= 4'd0;
+    end else begin
+      staged_valid <= cw_data_valid;
+      returned     <= staged_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    staged_data <= cw_data;
+  end
+
   // GATHER PORTS
   // One register stage per port takes the words of its bound slice, so the long wires from
   // the four slices end in two flop banks close to the middle of the die.
@@ -204,19 +226,11 @@ module acc_write_data #(
   logic [1:0]   gather_slice [2];
   logic [1:0]   gather_last;
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      returned <= 4'd0;
-    end else begin
-      returned <= cw_data_valid;
-    end
-  end
-
   for (genvar p = 0; p < 2; p++) begin : g_gather
     logic [TRACK-1:0] target;
 
     always_ff @(posedge core_clk) begin
-      gather_data[p]  <= cw_data[bound[p]];
+      gather_data[p]  <= staged_data[bound[p]];
       gather_slice[p] <= bound[p];
     end
 
