@@ -3,7 +3,6 @@ module acc_register_file (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        reg_rst_n,
-  input  logic        scan_mode,
 
   input  logic        xfer_request,
   input  logic        xfer_write,
@@ -81,15 +80,19 @@ module acc_register_file (
   );
 
   // At power-up the front end can show a request from its start state before its own reset has cleared it.
-  // A request is therefore taken only once reg_rst_n has been seen high in this domain.
+  // A request is therefore taken only once reg_rst_n has been seen high in this domain. The synchroniser
+  // has no scan bypass, because it qualifies data and resets nothing, and a bypass merged into the request
+  // logic would leave a path from the pin that the functional mode cannot cut.
   logic front_end_rst_n;
   logic request_valid;
 
-  acc_reset_sync u_front_end_reset (
-    .clk         (core_clk),
-    .async_rst_n (reg_rst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (front_end_rst_n)
+  acc_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_front_end_reset (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (reg_rst_n),
+    .sync_out (front_end_rst_n)
   );
 
   assign request_valid = request_sync && front_end_rst_n;
