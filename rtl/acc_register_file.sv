@@ -3,6 +3,7 @@ module acc_register_file (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        reg_rst_n,
+  input  logic        scan_mode,
 
   input  logic        xfer_request,
   input  logic        xfer_write,
@@ -81,8 +82,8 @@ module acc_register_file (
 
   // At power-up the front end can show a request from its start state before its own reset has cleared it.
   // A request is therefore taken only once reg_rst_n has been seen high in this domain. The synchroniser
-  // has no scan bypass, because it qualifies data and resets nothing, and a bypass merged into the request
-  // logic would leave a path from the pin that the functional mode cannot cut.
+  // qualifies a request and resets nothing, so it takes no scan bypass, and in scan mode it takes a constant,
+  // so that the tester's reset timing on reg_clk never reaches a core_clk flop.
   logic front_end_rst_n;
   logic request_valid;
 
@@ -91,7 +92,7 @@ module acc_register_file (
   ) u_front_end_reset (
     .clk      (core_clk),
     .rst_n    (1'b1),
-    .async_in (reg_rst_n),
+    .async_in (reg_rst_n | scan_mode),
     .sync_out (front_end_rst_n)
   );
 

@@ -284,6 +284,7 @@ module acc_reload_side (
     .core_clk                (core_clk),
     .rst_n                   (north_rst_n),
     .reg_rst_n               (reg_rst_n),
+    .scan_mode               (scan_mode),
     .xfer_request            (xfer_request),
     .xfer_write              (xfer_write),
     .xfer_address            (xfer_address),
