@@ -56,16 +56,19 @@ env LEVEL=$(1) CORNER=$(2) LEF=$(3) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_D
 endef
 
 # EQUIVALENCE
-# $(call layout_netlist,DATABASE,NETLIST) writes a layout database out as Verilog for the checker.
+# $(call layout_netlist,DATABASE,NETLIST) writes a layout database out as Verilog for the checker, and beside it
+# the macro scan inputs that the layout feeds from its own scan stops (NETLIST without .v, plus .rewired).
 define layout_netlist
 mkdir -p $(dir $(2))
-env DATABASE=$(1) NETLIST=$(2) $(PNR) -threads $(THREADS) -no_splash -exit -log $(2).log tools/eqcheck/layout_netlist.tcl > /dev/null
+env DATABASE=$(1) NETLIST=$(2) REWIRED=$(basename $(2)).rewired $(PNR) -threads $(THREADS) -no_splash -exit -log $(2).log tools/eqcheck/layout_netlist.tcl > /dev/null
 endef
 
 # $(call equivalence,LEVEL,NETLIST,FOLDER) proves NETLIST against the RTL of LEVEL in FOLDER. The checker refuses
 # paths through symbolic links and inputs in its own folder, so it runs in the real folder and reads its inputs,
 # the synthesis stages among them, from a folder below. The scan outputs come off both designs, since the RTL
-# ties them low, and the scan controls are held low.
+# ties them low, and the scan controls are held low. Macro scan inputs that the layout rewired to its scan stops
+# are driven with x in the reference, the netlist and the stages alike, so that exactly those pins are left out of
+# the comparison. The checker refuses an x in the reference alone, and loses its ladder without one in the stages.
 define equivalence
 rm -rf $(3)/in $(3)/job.yaml $(3)/eq.log
 mkdir -p $(3)/in
@@ -79,6 +82,10 @@ env TMPDIR=/tmp $(SYNTH) ref --top $(TOP_$(1)) \
 perl -0pe 's{^(module\s+\S+\s*\()([^;]*)\);}{my ($$h, $$p) = ($$1, $$2); $$p =~ s/\s*\bscan_out\b\s*,?//; $$p =~ s/,\s*$$//; "$$h$$p);"}me; s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out\s*;/$$1wire$$2 scan_out;/m' \
   $(2) > $(3)/in/netlist.v
 cp -r $(BUILD)/$(1)/1_synth.stages $(3)/in/stages
+if [ -s $(basename $(2)).rewired ]; then \
+  tclsh tools/eqcheck/free_pins.tcl $(3)/in/reference.v.boxes $(basename $(2)).rewired \
+    $(3)/in/reference.v $(3)/in/netlist.v $(3)/in/stages/*.v; \
+fi
 sed -e 's|@TOP@|$(TOP_$(1))|g' \
   -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW_$(1)),'$(lib)'))|" \
   -e 's|@CLOCKS@|$(subst $(space),$(comma) ,$(CLOCKS_$(1)))|' \
