@@ -30,10 +30,10 @@ lib = { slow = "build/acc_slice/acc_slice_slow.lib", typical = "build/acc_slice/
 report = "build/signoff/acc_slice/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+hold = { scan_en = 0, scan_mode = 0, "u_slice1/scan_in*" = 0, "u_slice2/scan_in*" = 0, "u_slice3/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement; the slices' scan inputs of chains 8 to 31 are rewired to top flops on the way from their pins"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement. Chains 8 to 31 pass top flops on the way from their ports, so the scan inputs of u_slice1, u_slice2 and u_slice3 are fed by those flops and not by the ports as in the RTL. With scan_en at 0 a slice's scan flops ignore these pins, as the slice's own proof shows, so they are held at 0 for the comparison. Chains 0 to 7 run straight to u_slice0, whose scan inputs stay compared"
 
 [[crossing]]
 scheme = "reset"
