@@ -77,11 +77,16 @@ module scan_shift_tb #(
     end
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if ($fscanf(file, "%d", length[chain]) != 1 || length[chain] < 1) begin
+      int flops;
+
+      // Read into a scalar first. With CHAINS not a power of two the simulator writes an indexed $fscanf target
+      // only after the whole condition, so testing length[chain] there reads its random start value.
+      if ($fscanf(file, "%d", flops) != 1 || flops < 1) begin
         $display("SCAN FAIL %s has no length for chain %0d", lengths_file, chain);
         $finish;
       end
-      longest = length[chain] > longest ? length[chain] : longest;
+      length[chain] = flops;
+      longest = flops > longest ? flops : longest;
     end
     $fclose(file);
     cycles = longest + PATTERN;
