@@ -31,8 +31,9 @@ report_clocks 4_cts.clock
 # The scan controls are held constant in both modes, so repair passes their trees by unless told, while
 # sign-off still checks their slew. Repaired here, ahead of timing repair: a slew repair after the route's
 # timing repair, with the case analysis lifted, rebuffered 4,224 nets of the stream buses with small cells and
-# left the routed WNS at -391 ps.
-repair_design -case_ports
+# left the routed WNS at -391 ps. The slew margin is there because sign-off read the scan enable at the table's
+# row gates 1 ps over its limit after a repair without one.
+repair_design -case_ports -slew_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 6]
 detailed_placement

@@ -11,6 +11,25 @@ global_route -congestion_report_file [file join $out_dir 5_route.congestion.rpt]
 
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and its logic, and the flops at the NPU and AXI pins
+# drive their outputs directly. Each output's buffer is held by dont_touch, so that no routed repair takes it
+# out again. The inputs' buffers are left free: held, a BUFx2 on an input with far loads reached 3 ns of slew.
+proc hold_output_buffers {} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                set_dont_touch [get_cells [[$iterm getInst] getName]]
+            }
+        }
+    }
+}
+
 buffer_inputs
 
 # REPAIR
@@ -21,6 +40,11 @@ if {[setting ROUTE_REPAIR 1]} {
     repair_timing -hold -hold_margin [setting HOLD_MARGIN 6]
 }
 buffer_inputs
+
+# The outputs' buffers go in after the repairs on the global routes, and the routed repairs take their
+# delay into account.
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
+hold_output_buffers
 
 detailed_placement
 global_route -end_incremental
@@ -36,6 +60,12 @@ detailed_route -output_drc [file join $out_dir 5_route.drc.rpt]
 set rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 repair_clock_tree -rounds 2 -extract_args [list -ext_model_file $rules]
+
+# Sign-off read hold on the spill inputs at the fast corner 19 ps worse than this stage did on the layout of
+# run T12, where their capture flops sit at the end of the die's longest clock branches. For the routed repair
+# their minimum input delay is taken 20 ps lower, so that only these paths get the extra margin.
+source /opt/signoff/sdc.tcl
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports -filter "direction == input" npu_spill_*]
 repair_routed_timing -rounds [setting ECO_ROUNDS 3] -hold_margin 3 -extract_args [list -ext_model_file $rules]
 
 filler_placement $filler_masters
