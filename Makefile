@@ -9,7 +9,7 @@ include tools/sim.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE signoff rtl-lint
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) $(foreach stage,$(STAGES),$(stage)-$(level)) signoff-$(level) early-$(level) eq-$(level))
-.PHONY: views-acc_slice
+.PHONY: views-acc_slice $(foreach level,$(LEVELS),picture-$(level))
 
 # PLATFORM
 # LVT comes first and gives the flops and the clock tree; RVT and SLVT follow.
@@ -187,6 +187,19 @@ $(BUILD)/acc_slice/acc_slice_%.lib: $(BUILD)/acc_slice/views.hash
 	@touch $@
 
 views-acc_slice: $(SLICE_VIEWS) $(BUILD)/acc_slice/acc_slice.lef
+
+# PICTURES
+# The routed layout of each level for the README, drawn from its final DEF.
+DENSITY_acc_top := 1
+
+define picture_rules
+picture-$(1): $(BUILD)/$(1)/6_final.done
+	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$(1)/6_final.def \
+	  BLOCK_LEFS="$$(BLOCK_LEF_$(1))" DENSITY=$$(or $$(DENSITY_$(1)),0) WIDTH=2000 PNG=doc/images/$(1).png \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
 # CHECKS
 # Early sign-off judges the placed design where one exists, else the synthesized netlist.

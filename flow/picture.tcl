@@ -37,4 +37,9 @@ foreach {control value} {
     lappend options -display_option [list $control $value]
 }
 
+# At the top's scale a cell is under a pixel, so the top is drawn as the density of its placement.
+if {[info exists ::env(DENSITY)] && $::env(DENSITY)} {
+    lappend options -display_option [list {Heat Maps/Placement Density} true]
+}
+
 save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1200}] {*}$options $::env(PNG)
