@@ -18,7 +18,7 @@ top_layer = "M7"
 # Only the first stage of each synchroniser stays a plain flop.
 scan_masters = ["SDFH*"]
 plain_flop_masters = ["DFF*", "DHL*", "DLL*"]
-plain_flop_instances = ["*sync.meta*", "u_core_reset.meta*"]
+plain_flop_instances = ["*sync.meta*", "u_core_reset.meta*", "*u_front_end_reset.meta*"]
 
 # MACRO PLACES
 # Slices in a row above the 153-um south band, y 153 to 319 um, and the table SRAMs in the north band above them.
