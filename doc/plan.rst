@@ -68,7 +68,7 @@ Top
 Floorplan
 ---------
 
-The die is 860 x 430 um, a 2:1 rectangle. The trial synthesis gives the real cell area, and the outlines are set again from it at 56% before RTL freeze. Utilization here is standard-cell area after scan insertion, before the tree, over core area less macro area.
+The die is 1026 x 513 um, a 2:1 rectangle, and each slice is 232.8 x 165.0 um. These are the outlines at RTL freeze. The slice's width follows its standard-cell area after scan insertion and placement repair, 16,029 um2 in run R4, at 56% starting utilization (55.9% in run R5). Utilization here is standard-cell area after scan insertion, before the tree, over core area less macro area.
 
 .. list-table::
    :header-rows: 1
@@ -77,18 +77,18 @@ The die is 860 x 430 um, a 2:1 rectangle. The trial synthesis gives the real cel
      - Extent
      - Contents
    * - south band
-     - y 0 to 90 um
-     - NPU pins along the south edge, stream port registers, skid buffer, dispatch, reload FIFO
+     - y 0 to 153.4 um
+     - NPU pins along the south edge, stream port registers, skid buffer, reload FIFO, dispatch
    * - slices
-     - y 90 to 255 um, x at 10, 222, 434 and 646 um
-     - four 204 x 165 um slices with 8-um channels
+     - y 153.4 to 318.3 um, x at 35.0, 276.0, 517.1 and 758.2 um
+     - four 232.8 x 165.0 um slices with 8.2-um channels and 35.0-um side strips
    * - north band
-     - y 255 to 430 um
-     - the two table SRAMs upright in the north-east beside the AXI4 engines, the register port in the north-west
+     - y 318.3 to 513 um
+     - the two table SRAMs upright at x 472.6 and 533.1 um, the request path and AXI4 engines to the east, the register port in the north-west
 
-* The trial synthesis gave 70,035 cells a slice and 16,029 um2 of standard cells after scan insertion. The slice outline computed from it is 226.8 x 165.0 um, at 57.9% starting utilization, and the die that follows is 951.7 x 475.8 um, with a 90.7-um south band, slices at y 90.7 to 255.7 um with 8.2-um channels, and a 220.2-um north band.
-* The south band was first sized at 90 um for about 2,048 nets of the two 1024-bit buses running along it. The top's first global route overflowed where the buses turn into the slices, because the reload gather of four slices and the spill broadcast put 3,072 nets across the band's central cut. The band is therefore 153.4 um tall, which gives those nets 55% of the M4 and M6 tracks, and the die grows to 1026 x 513 um with the slices at y 153.4 to 318.3 um. The band holds two rows of logic: the port registers, the skid buffer and the reload FIFO in its lower half next to the pins, and dispatch in its upper half under the slices. NPU pins lie under the slice row only.
-* A slice of 204 x 165 um less six SRAMs of 33.25 x 46.8 um leaves 24,320 um2, which holds 13,600 um2 of cells at 56%.
+* The trial synthesis gave 70,035 cells a slice and 16,029 um2 of standard cells after scan insertion. The first outline computed from it, 226.8 x 165.0 um, started at 57.9%, and the outline was widened to 232.8 um for 56%.
+* The south band was first sized at 90 um for about 2,048 nets of the two 1024-bit buses running along it. The top's first global route overflowed where the buses turn into the slices, because the reload gather of four slices and the spill broadcast put 3,072 nets across the band's central cut. The band is therefore 153.4 um tall, which gives those nets 55% of the M4 and M6 tracks. The band holds two rows of logic: the port registers, the skid buffer and the reload FIFO in its lower half next to the pins, and dispatch in its upper half under the slices. NPU pins lie under the slice row only.
+* A slice of 232.8 x 165.0 um less six SRAMs of 33.25 x 46.8 um leaves about 28,700 um2 of core, which holds the 16,029 um2 of cells at 56%.
 * Inside a slice the SRAMs stand in two columns of three at the west and east edges with their pins facing the logic. The staging SRAMs are the lower two of each column near the reload egress and the block-buffer SRAM the upper one near the AXI-side pins. The lowest SRAMs stand about 12 um above the south edge, so that the stream pins can use the whole south edge.
 * Slice pins: spill and reload streams on the south edge (about 2,100 pins on M3 and M5), AXI-side pins on the north edge, clock at the north edge's centre.
 * Top pins: NPU streams on the south edge, AXI4 on the east half of the north edge, register port, resets, scan and both clocks on the west edge.
@@ -159,6 +159,11 @@ Budgets
    * - reload latency
      - 6 cycles against a limit of 7
      - request path above
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. The last changes before it came from the routed top of run T12 and from the power-up simulation: the reload gather's clock gates and slice select driven from the delayed pulls, a register stage for each slice's coded words ahead of the write engine's gather ports, and the register file's guard against requests while ``reg_rst_n`` is low. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, written in its commit. The outlines in the floorplan section above are those of the freeze.
 
 Revision with AXI4 on the east edge
 -----------------------------------

@@ -116,9 +116,30 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - not recorded
      - `top_route`_
+   * - T13 (frozen RTL, gather register centred; not committed as a flow)
+     - acc_top
+     - final (fill, GDS), routed ECO
+     - -103.9
+     - -73,011
+     - not comparable (tightened spill inputs)
+     - none left
+     - 0
+     - 23,150
+     - `top_freeze`_
+   * - T14 (commit e287ec6)
+     - acc_top
+     - final (fill, GDS), routed ECO
+     - -103.2
+     - -56,506
+     - not comparable (tightened spill inputs)
+     - none left
+     - 0
+     - 22,552
+     - `top_freeze`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst
 .. _top_trial: top_trial.rst
 .. _top_place: top_place.rst
 .. _top_route: top_route.rst
+.. _top_freeze: top_freeze.rst
