@@ -10,7 +10,7 @@ acc_slice,excepted_endpoints,0
 acc_slice,exceptions,2
 acc_slice,hold_slack_ns,0.004571
 acc_slice,period_ns,0.709
-acc_slice,power_mw,81.6734
+acc_slice,power_mw,81.6542
 acc_slice,setup_slack_ns,0.007082
 acc_slice,synth_cells,70029
 acc_slice,timed_endpoints,125982
