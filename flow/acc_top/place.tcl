@@ -470,9 +470,13 @@ improve_placement
 # Ideal clocks still, so the reach of each broadcast across the die is what is repaired here. Cell area counts
 # for little at 4% utilization, and at the default price of area the repair stopped with long nets on chains
 # of BUFx2 repeaters.
+#
+# The long paths lose much of their slack after this stage: on run T14 the reload gather from 55 ps here to
+# -75 ps at sign-off, the spill broadcast into the slices from 60 to -103 ps, through hold cells, the tree's
+# skew and the routed wires. Repair here aims at a margin, while cells are still free to move.
 estimate_parasitics -placement
 set_opt_config -area_per_period 20 -close_reachable 1
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [setting PLACE_SETUP_MARGIN 60]
 detailed_placement
 check_placement
 

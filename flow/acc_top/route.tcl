@@ -35,11 +35,23 @@ buffer_inputs
 # REPAIR
 # ROUTE_REPAIR=0 leaves timing as the tree stage left it. Electrical repair is left to the tree stage: on the
 # global routes it rebuffered 34,000 nets of the stream buses with chains of small buffers (40,373 inserted).
+# Late nets that cross the die get wider wires and spacing on the upper layers, where tracks are left.
+set_opt_config -wide_late_nets [setting WIDE_LATE_NETS 2]
 if {[setting ROUTE_REPAIR 1]} {
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin [setting HOLD_MARGIN 6]
 }
 buffer_inputs
+
+# The scan controls' port buffers drive trees that reach across the die, so they take a strong cell.
+set strong_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+foreach port {scan_en scan_mode} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[string match port_buffer* [[$iterm getInst] getName]]} {
+            [$iterm getInst] swapMaster $strong_buffer
+        }
+    }
+}
 
 # The outputs' buffers go in after the repairs on the global routes, and the routed repairs take their
 # delay into account.
@@ -66,7 +78,9 @@ repair_clock_tree -rounds 2 -extract_args [list -ext_model_file $rules]
 # their minimum input delay is taken 20 ps lower, so that only these paths get the extra margin.
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports -filter "direction == input" npu_spill_*]
-repair_routed_timing -rounds [setting ECO_ROUNDS 3] -hold_margin 3 -extract_args [list -ext_model_file $rules]
+# The scan controls are held constant in both modes, so their nets are repaired for slew only when asked.
+repair_routed_timing -rounds [setting ECO_ROUNDS 3] -hold_margin 3 -extract_args [list -ext_model_file $rules] \
+    -design_args {-case_ports -slew_margin 10}
 
 filler_placement $filler_masters
 global_connect
