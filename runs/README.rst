@@ -136,6 +136,26 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 22,552
      - `top_freeze`_
+   * - T15 (commit f254159)
+     - acc_top
+     - final (fill, GDS), routed ECO
+     - -39.7
+     - -17,219
+     - -19.6 (tightened spill inputs)
+     - 829 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 22,455
+     - `top_clock`_
+   * - T15h (trial, not committed)
+     - acc_top
+     - detailed route, routed ECO, from T15's tree
+     - -40.6
+     - -7,419
+     - -17.1 (tightened spill inputs)
+     - not recorded
+     - 0
+     - not recorded
+     - `top_clock`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst
@@ -143,3 +163,4 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
 .. _top_place: top_place.rst
 .. _top_route: top_route.rst
 .. _top_freeze: top_freeze.rst
+.. _top_clock: top_clock.rst
