@@ -15,3 +15,22 @@ acc_slice,setup_slack_ns,0.007082
 acc_slice,synth_cells,70029
 acc_slice,timed_endpoints,125982
 acc_slice,wire_length_um,910296
+acc_top,bench_lanes,32
+acc_top,bench_reload_ar_cycles,6
+acc_top,bench_reload_tile_cycles,32
+acc_top,bench_spill_tile_cycles,32
+acc_top,cell_area_um2,22455.1
+acc_top,core_area_um2,524788
+acc_top,die_area_um2,526338
+acc_top,excepted_endpoints,324
+acc_top,exceptions,12
+acc_top,hold_slack_ns,-0.007309
+acc_top,max_delays_ns,0.709
+acc_top,period_ns,0.709
+acc_top,power_mw,451.675
+acc_top,reload_tile_cycles_at_32_lanes,32
+acc_top,setup_slack_ns,-0.071269
+acc_top,spill_tile_cycles_at_32_lanes,32
+acc_top,synth_cells,57840
+acc_top,timed_endpoints,125839
+acc_top,wire_length_um,4.44303e+06
