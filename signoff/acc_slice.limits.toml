@@ -1,7 +1,7 @@
 # Codec slice partition: one hardened block, placed four times at the top.
 kind = "block"
 kit = "asap7"
-cells = 140000                      # ceiling: twice the 70,000-cell estimate
+cells = 140000                      # twice the 70,000-cell estimate, since synthesis settings alone move the count by half
 
 [limits]
 ir_drop_pct = 1.5                   # the slice's share of the 3% rail budget
@@ -24,3 +24,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0                    # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.021]
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 232.8 x 165.0 um, 56% starting utilization
+min = 38380.0
+max = 38450.0

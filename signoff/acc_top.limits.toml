@@ -1,7 +1,7 @@
 # Codec top: dispatch, size table, AXI4 master and register port, with four slices.
 kind = "block"
 kit = "asap7"
-cells = 60000                       # ceiling: twice the 30,000-cell estimate of the top's own logic
+cells = 60000                       # twice the 30,000-cell estimate of the top's own logic
 
 [limits]
 ir_drop_pct = 1.5                   # the top's share of the 3% rail budget
@@ -82,3 +82,8 @@ max = 32.0
 [[goal]]
 figure = "bench_reload_ar_cycles"
 max = 7
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 1026 x 513 um, 2:1, four slices in a row
+min = 525800.0
+max = 526900.0
