@@ -327,20 +327,13 @@ module acc_write_data #(
     end
   end
 
-  // The data register loads through a clock gate, so wready drives one gate enable rather
-  // than the select of 257 multiplexers.
-  logic port_clock;
-
-  acc_clock_gate u_port_gate (
-    .clk       (core_clk),
-    .enable    (word_pop),
-    .scan_en   (scan_en),
-    .gated_clk (port_clock)
-  );
-
-  always_ff @(posedge port_clock) begin
-    axi_wlast <= output_word[256];
-    axi_wdata <= output_word[255:0];
+  // The data register takes a load enable on core_clk rather than a clock gate. A gate's clock pin
+  // leads its registers by the tree below it, which the enable from wready could not afford.
+  always_ff @(posedge core_clk) begin
+    if (word_pop) begin
+      axi_wlast <= output_word[256];
+      axi_wdata <= output_word[255:0];
+    end
   end
 
 endmodule
