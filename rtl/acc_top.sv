@@ -66,13 +66,15 @@ module acc_top (
   localparam int QUEUE_DEPTH = 24;
 
   // RESET SYNCHRONISERS
-  // The NPU ports along the south edge and the AXI ports in the north-east corner each
-  // have their own chain, so each port block is a flop close to the outputs it holds low.
+  // The NPU ports along the south edge, the AXI write channels and the AXI read channels each
+  // have their own chain, so each port block is a flop close to the few outputs it holds low.
   logic core_synced_n;
   logic npu_synced_n;
-  logic axi_synced_n;
+  logic axi_write_synced_n;
+  logic axi_read_synced_n;
   logic npu_block;
-  logic axi_block;
+  logic axi_write_block;
+  logic axi_read_block;
 
   // The core reset reaches only the distribution registers below, which are scan flops in test, so it takes
   // no scan bypass. A bypass merged into their input logic left a path from the pin that the functional mode
@@ -93,15 +95,23 @@ module acc_top (
     .rst_n       (npu_synced_n)
   );
 
-  acc_reset_sync u_axi_block (
+  acc_reset_sync u_axi_write_block (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (axi_synced_n)
+    .rst_n       (axi_write_synced_n)
   );
 
-  assign npu_block = ~npu_synced_n;
-  assign axi_block = ~axi_synced_n;
+  acc_reset_sync u_axi_read_block (
+    .clk         (core_clk),
+    .async_rst_n (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n       (axi_read_synced_n)
+  );
+
+  assign npu_block       = ~npu_synced_n;
+  assign axi_write_block = ~axi_write_synced_n;
+  assign axi_read_block  = ~axi_read_synced_n;
 
   // RESET DISTRIBUTION
   // Two stages follow the synchroniser on every branch. A slice registers its reset once
@@ -329,7 +339,7 @@ module acc_top (
     .core_clk          (core_clk),
     .rst_n             (north_rst_n),
     .scan_en           (scan_en),
-    .port_block        (axi_block),
+    .port_block        (axi_write_block),
     .queue_push        (queue_push_north),
     .queue_tile        (queue_tile_north),
     .queue_slice       (queue_slice_north),
@@ -388,7 +398,7 @@ module acc_top (
     .rst_n              (reload_rst_n),
     .north_rst_n        (north_rst_n),
     .port_block         (npu_block),
-    .axi_block          (axi_block),
+    .axi_block          (axi_read_block),
     .reg_clk            (reg_clk),
     .reg_rst_n          (reg_rst_n),
     .scan_en            (scan_en),

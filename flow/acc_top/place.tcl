@@ -292,7 +292,8 @@ set groups [band_groups [band_of_cells {
         u_dispatch south_rst_n g_stage\[*\].u_credit
     }
     north {
-        u_write_engine u_axi_block u_reload_side u_layer_control north_rst_n slice_rst_n u_core_reset
+        u_write_engine u_axi_write_block u_axi_read_block u_reload_side u_layer_control north_rst_n slice_rst_n
+        u_core_reset
         g_stage\[*\].u_descriptor_valid g_stage\[*\].u_descriptor g_stage\[*\].u_pull_credit
     }
 }]]
@@ -427,8 +428,14 @@ centre_repeaters {u_dispatch.sp_data* u_reload_side.u_read_router.stage_* u_queu
 
 # PORT BLOCKS
 # The synchronisers that hold a port's valid and ready outputs low in reset stand among those ports. Global
-# placement drew the AXI port's towards the reset pin on the west edge, 270 um from the nearest AXI pin.
-foreach {pattern ports} {u_axi_block.* {axi_*valid axi_*ready} u_npu_block.* {npu_*valid npu_*ready}} {
+# placement drew the AXI port's towards the reset pin on the west edge, 270 um from the nearest AXI pin. The AXI
+# write and read channels each have their own, among their own pins.
+set port_blocks {
+    u_axi_write_block.* {axi_awvalid axi_awready axi_wvalid axi_wready axi_bvalid axi_bready}
+    u_axi_read_block.* {axi_arvalid axi_arready axi_rvalid axi_rready}
+    u_npu_block.* {npu_*valid npu_*ready}
+}
+foreach {pattern ports} $port_blocks {
     set block [ord::get_db_block]
     set xs {}
     set ys {}
