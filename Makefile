@@ -297,7 +297,7 @@ ci-lane:
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests
 
-# Four-state simulation: no valid, ready or acknowledge output is unknown after reset.
+# Four-state simulation: no valid, ready or acknowledge output, nor axi_wlast or npu_reload_error, is unknown after reset.
 ci-xcheck:
 	$(MAKE) --no-print-directory sim-xcheck SIM_DIR=$(BUILD)/tb
 

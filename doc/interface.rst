@@ -476,7 +476,7 @@ Each reset is synchronised in its own clock domain by two flops, assertion and r
 
 The SRAM contents are kept, and the valid vectors make them unreachable.
 
-From the second rising edge of ``core_clk`` after ``core_rst_n`` falls until the codec has left reset, ``npu_spill_ready``, ``npu_req_ready``, ``npu_reload_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid`` and ``axi_rready`` are low. They fall at a clock edge, never between edges, so the NPU can sample them flop to flop. A transfer accepted before that edge is taken by logic that is still running, and is then lost with the rest of the codec's state. The codec leaves reset, and ``npu_spill_ready`` and ``npu_req_ready`` may rise, no later than the eighth rising edge of ``core_clk`` after ``core_rst_n`` rises. A transfer offered in the first cycle after the rise waits for ready.
+From the second rising edge of ``core_clk`` after ``core_rst_n`` falls until the codec has left reset, ``npu_spill_ready``, ``npu_req_ready``, ``npu_reload_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid`` and ``axi_rready`` are low. They fall at a clock edge, never between edges, so the NPU can sample them flop to flop. Once the codec has been reset, ``axi_wlast`` and ``npu_reload_error`` are low until their next beat. A transfer accepted before that edge is taken by logic that is still running, and is then lost with the rest of the codec's state. The codec leaves reset, and ``npu_spill_ready`` and ``npu_req_ready`` may rise, no later than the eighth rising edge of ``core_clk`` after ``core_rst_n`` rises. A transfer offered in the first cycle after the rise waits for ready.
 
 The NoC's AXI4 port must be reset with ``core_rst_n``, because an AXI4 burst cannot be abandoned. Likewise ``csr_ack`` is low from the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls until the front end has left reset. At power-up the front end's flops start in an unknown state, and ``csr_ack`` and ``csr_rdata`` are not defined before that edge. A master must not take an acknowledge there. A request raised earlier and held high through the reset is performed once the front end has left reset.
 

@@ -35,7 +35,7 @@ module acc_reload_port (
   localparam int GROUP_WIDTH   = 1024 / SELECT_COPIES;
 
   // Wide registers are clocked in groups of 128 data bits in pin order, each group from its own gate, so no
-  // gate drives a tree along the whole south edge. The slot, beat and error fields have a gate of their own.
+  // gate drives a tree along the whole south edge. The slot and beat fields have a gate of their own.
   localparam int GATE_WIDTH  = 128;
   localparam int GATE_GROUPS = 1024 / GATE_WIDTH;
 
@@ -283,12 +283,24 @@ module acc_reload_port (
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [BEAT_WIDTH-1:0] out_register;
+    logic                  out_error;
 
     assign full_effective[lane] = full[lane] && !(transfer_q && (select_previous == 1'(lane)));
     assign load[lane] = !full_effective[lane] && (load_lane == 1'(lane)) && (count != 4'd0);
 
+    // The error bit resets, so npu_reload_error is known while npu_reload_valid is low.
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        out_error <= 1'b0;
+      end else if (load[lane]) begin
+        out_error <= head[1024];
+      end
+    end
+
+    assign out_register[1024] = out_error;
+
     for (genvar g = 0; g <= GATE_GROUPS; g++) begin : g_group
-      localparam int LOW   = GATE_WIDTH * g;
+      localparam int LOW   = (g == GATE_GROUPS) ? 1025 : GATE_WIDTH * g;
       localparam int WIDTH = (g == GATE_GROUPS) ? BEAT_WIDTH - LOW : GATE_WIDTH;
 
       logic             group_clock;

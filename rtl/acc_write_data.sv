@@ -329,9 +329,17 @@ module acc_write_data #(
 
   // The data register takes a load enable on core_clk rather than a clock gate. A gate's clock pin
   // leads its registers by the tree below it, which the enable from wready could not afford.
+  // wlast resets, so it is known while wvalid is low.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      axi_wlast <= 1'b0;
+    end else if (word_pop) begin
+      axi_wlast <= output_word[256];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (word_pop) begin
-      axi_wlast <= output_word[256];
       axi_wdata <= output_word[255:0];
     end
   end

@@ -137,7 +137,8 @@ module acc_tb_port_checker
 
   // UNKNOWN CONTROL OUTPUTS
   // Every valid and ready is known in every cycle from the reset's third edge on. axi_wlast and
-  // npu_reload_error are payload under the AXI4 rules and are judged only while their valid is high.
+  // npu_reload_error are known in every cycle once core_rst_n has risen after a reset, with their
+  // valid low as well, because a sampler may take them without looking at the valid.
   always @(posedge core_clk) begin
     if (core_reset_acted) begin
       if ($isunknown({npu_spill_ready, npu_req_ready, npu_reload_valid, axi_awvalid, axi_wvalid,
@@ -145,6 +146,10 @@ module acc_tb_port_checker
         fail($sformatf("unknown valid or ready output after reset (spill_ready %b req_ready %b reload_valid %b awvalid %b wvalid %b bready %b arvalid %b rready %b)",
                        npu_spill_ready, npu_req_ready, npu_reload_valid, axi_awvalid, axi_wvalid,
                        axi_bready, axi_arvalid, axi_rready));
+      end
+      if (core_rst_n === 1'b1 && $isunknown({axi_wlast, npu_reload_error})) begin
+        fail($sformatf("unknown axi_wlast or npu_reload_error after reset (wlast %b with wvalid %b, reload_error %b with reload_valid %b)",
+                       axi_wlast, axi_wvalid, npu_reload_error, npu_reload_valid));
       end
       if (npu_reload_valid === 1'b1 && $isunknown({npu_reload_error, npu_reload_slot, npu_reload_beat})) begin
         fail("unknown npu_reload_error, npu_reload_slot or npu_reload_beat with npu_reload_valid");
