@@ -103,7 +103,8 @@
       "+test=framing +seed=9",
       "+test=registers +seed=10",
       "+test=entries +seed=11",
-      "+test=powerup +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=powerup +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=lateread +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -146,4 +146,4 @@ Later architecture changes
      - ``test=workload`` figure ``spill_tile_cycles``; placed timing of the top
    * - Departure register of the request port moved into the size table beside its SRAMs, as the table's lookup register
      - In the placed top after the placement change that keeps a gate on the side of the slice row where its fan-in lies, the 64 ``read_row`` endpoints of the size table missed by up to 119 ps at the slow corner. Their path started at the departure register in the south band, crossed the slice row in about 320 ps of wire and repeaters, and then went through about 380 ps of address and valid-row select logic in the north band. The move had waited for that placement change, because the head logic of the request port was pulled north with the register (Long paths of the top at placement, section Size table). The request now crosses the slice row in the cycle that decides its departure, and the register is the same one, so request to ``axi_arvalid`` stays six cycles. The old-layer idle flag counts a request in the lookup register as pending.
-     - ``test=latency`` figure ``reload_ar_cycles``; placed timing of the top
+     - ``test=latency`` figure ``reload_ar_cycles``; ``test=lateread`` for the idle flag; placed timing of the top

@@ -798,6 +798,7 @@ module acc_tb;
       "framing": test_framing();
       "registers": test_registers();
       "entries": test_entries();
+      "lateread": test_lateread();
       "xcheck": test_xcheck();
       "powerup": test_powerup();
       default: fail($sformatf("unknown test %s", test_name));

@@ -1206,6 +1206,95 @@ task automatic test_entries();
   check_counters("entries", 0);
 endtask
 
+// LATE READ AT A LAYER END
+// A request of the old layer that waits for its busy slot leaves for the table only after the layer's last
+// update, when nothing else of the old layer is left. Read addresses are held off meanwhile, so the swap must
+// wait for that request's read. The new layer's first block goes to offset 0 of the context that the read
+// comes from, where the waiting request's tile lies.
+function automatic int retired_tiles(int layer_number);
+  int count;
+  count = 0;
+  for (int i = u_scoreboard.dispatch_base; i < u_scoreboard.retire_cursor; i++) begin
+    if (u_scoreboard.dispatched[i].layer == layer_number) begin
+      count++;
+    end
+  end
+  return count;
+endfunction
+
+task automatic test_lateread();
+  localparam int SLOT = 2;
+  int first_request;
+  int late_request;
+  int writes_before;
+  longint unsigned released_cycle;
+  logic [31:0] status;
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 12;
+
+  // layer 0 fills context 0, tile 0 at offset 0
+  for (int i = 0; i < 4; i++) begin
+    spill(i, codec::tile_with_words(4 + 5 * i), i == 3);
+  end
+  wait_idle(4000, "lateread layer 0");
+
+  // The first reload keeps its slot busy, because its beats are not taken. The second request for the slot
+  // belongs to layer 1 and waits.
+  u_reload.ready_percent = 0;
+  first_request = u_scoreboard.requests.size();
+  u_request.push(SLOT, 1);
+  while (u_scoreboard.requests.size() <= first_request) begin
+    @(posedge core_clk);
+  end
+  while (!u_scoreboard.requests[first_request].ar_seen ||
+         u_scoreboard.requests[first_request].r_count < u_scoreboard.requests[first_request].words) begin
+    @(posedge core_clk);
+  end
+  u_memory.arready_percent = 0;
+  late_request = first_request + 1;
+  u_request.push(SLOT, 0);
+  while (u_scoreboard.requests.size() <= late_request) begin
+    @(posedge core_clk);
+  end
+
+  // layer 1 ends, and a tile of layer 2 waits at the spill port
+  spill(10, codec::tile_with_words(6), 0);
+  spill(11, codec::tile_with_words(9), 1);
+  spill(20, codec::tile_smooth(), 0);
+  while (retired_tiles(1) < 2) begin
+    @(posedge core_clk);
+  end
+  cycles(40);
+  if (!u_scoreboard.requests[late_request].waits_for_slot || u_scoreboard.requests[late_request].ar_seen) begin
+    fail("lateread: the second request for the slot did not wait for it");
+  end
+
+  // The slot frees, the waiting request goes to the table and its read address is held off.
+  writes_before = u_scoreboard.aw_cursor;
+  released_cycle = u_scoreboard.cycle;
+  u_reload.ready_percent = 100;
+  for (int k = 0; k < 300; k++) begin
+    @(posedge core_clk);
+    if (u_scoreboard.aw_cursor != writes_before) begin
+      fail($sformatf("lateread: a layer-2 write address went out %0d cycles after the slot freed, before the read of the waiting layer-1 request",
+                     int'(u_scoreboard.cycle - released_cycle)));
+      break;
+    end
+  end
+  csr_read(REG_STATUS, status);
+  if (status[1:0] !== 2'b11) begin
+    fail($sformatf("lateread: STATUS reads %h with the waiting request's read held off, where a pending layer change in context 1 was due",
+                   status));
+  end
+
+  u_memory.arready_percent = 100;
+  wait_idle(4000, "lateread");
+  if (!u_scoreboard.requests[late_request].ar_seen || !u_scoreboard.requests[late_request].checked) begin
+    fail("lateread: the waiting request was not read and checked");
+  end
+  check_counters("lateread", 0);
+endtask
+
 // FOUR-STATE CHECK
 // A short run for the four-state simulator: every control output known after reset.
 task automatic test_xcheck();
