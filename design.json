@@ -94,7 +94,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency +seed=2",
-      "+test=layers +seed=3",
+      "+test=layers,lateread +seed=3",
       "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=errors +seed=5",
       "+test=respill +seed=6",
@@ -103,8 +103,7 @@
       "+test=framing +seed=9",
       "+test=registers +seed=10",
       "+test=entries +seed=11",
-      "+test=powerup +seed=12 +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=lateread +seed=13"
+      "+test=powerup +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -786,24 +786,40 @@ module acc_tb;
     join_none
 
     load_vectors();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "layers": test_layers();
-      "resets": test_resets();
-      "errors": test_errors();
-      "respill": test_respill();
-      "oneslice": test_oneslice();
-      "backpressure": test_backpressure();
-      "framing": test_framing();
-      "registers": test_registers();
-      "entries": test_entries();
-      "lateread": test_lateread();
-      "xcheck": test_xcheck();
-      "powerup": test_powerup();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+
+    // A run may take several tests separated by commas, since the sign-off bench allows twelve runs. Every
+    // test after the first must start with a power-up of its own.
+    begin
+      string names [$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        case (names[i])
+          "workload": test_workload();
+          "latency": test_latency();
+          "layers": test_layers();
+          "resets": test_resets();
+          "errors": test_errors();
+          "respill": test_respill();
+          "oneslice": test_oneslice();
+          "backpressure": test_backpressure();
+          "framing": test_framing();
+          "registers": test_registers();
+          "entries": test_entries();
+          "lateread": test_lateread();
+          "xcheck": test_xcheck();
+          "powerup": test_powerup();
+          default: fail($sformatf("unknown test %s", names[i]));
+        endcase
+        finish_run();
+      end
+    end
     finish_bench();
   end
 
