@@ -3,10 +3,10 @@ CLOCK_CORNERS := slow fast typical
 TIMING_CORNERS := slow fast
 TIMING_MODES := func shift
 
-.PHONY: checks check-clock-tree check-flat-timing check-vt check-scan
+.PHONY: checks check-clock-tree check-flat-timing check-vt check-scan check-ir-acc_top
 .PHONY: $(foreach level,$(LEVELS),check-clock-tree-$(level) check-flat-timing-$(level) check-vt-$(level) check-scan-$(level) check-floorplan-$(level))
 
-checks: check-clock-tree check-flat-timing check-vt check-scan $(foreach level,$(LEVELS),check-floorplan-$(level))
+checks: check-clock-tree check-flat-timing check-vt check-scan check-ir-acc_top $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 # FINAL VIEWS
 # Each level's final netlist, and its parasitics by corner. The timing checks read the top flat, with the slice's
@@ -89,3 +89,19 @@ check-floorplan-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call floorplan_rules,$(level))))
+
+# IR DROP
+# Static drop of the top's grid from its own supply pins, with each slice's current spread evenly over the vias
+# that land on the slice's supply pins, and the slice's own drop added to the drop at its crossings. This stands
+# in for the sign-off's ir check at the top (see signoff/pending). Instance powers are the per-instance table of
+# the sign-off's power check, at its corner and with the workload's activity. tests/cases/ir_sparse_grid.py makes
+# a grid with most top straps removed, on which this check must fail.
+check-ir-acc_top:
+	@mkdir -p $(CHECK_DIR)
+	env OPENBLAS_NUM_THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) python3 signoff/checks/ir_drop.py \
+	  --def $(BUILD)/acc_top/6_final.def \
+	  --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEF_acc_top) $(BUILD)/acc_slice/acc_slice.lef \
+	  --rc $(PLATFORM_DIR)/setRC.tcl --liberty $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+	  --power $(BUILD)/signoff/acc_top/power/instances.tsv --limits signoff/acc_top.limits.toml \
+	  --block acc_slice $(BUILD)/signoff/acc_slice/report.json signoff/acc_slice.limits.toml \
+	  --map $(CHECK_DIR)/ir_drop
