@@ -96,6 +96,112 @@ The die is 1026 x 513 um, a 2:1 rectangle, and each slice is 232.8 x 165.0 um. T
 * Macros keep the orientations R0, MX, MY or R180.
 * Slices route on M1 to M6 with M6 straps as their supply pins. The top routes up to M7 and adds M7 straps over everything.
 
+Power grid
+----------
+
+The top's VDD and VSS pins are its M7 straps, and the drop analysis feeds each net there, so the top's share of 1.5% (10.5 mV at the 0.7 V of the power corner) covers everything from M6 down to the cell rails. Each slice's current leaves the top at the V6 vias where the M7 straps cross the slice's M6 pins, and the slice's own share starts there.
+
+The currents come from the per-instance power of the sign-off's power check on run T15 (typical corner, workload activity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Power
+     - Current
+   * - south band, standard cells
+     - 83.9 mW
+     - 119.9 mA
+   * - north band, standard cells
+     - 27.3 mW
+     - 39.0 mA
+   * - of which west of x = 250 um (register port pins and buffers)
+     - 1.0 mW
+     - 1.4 mA
+   * - table SRAMs, each (Liberty plus the 3 mW of the limits)
+     - 6.9 mW
+     - 9.9 mA
+   * - slices, each (the slice's own run)
+     - 81.65 mW
+     - 116.65 mA
+
+The bands are far from uniform. The south band peaks at 4.3 W/mm2 over one 21.6 x 10.8 um tile, and its two hottest strips, the bus registers at y 63 to 81 um and under the slices at y 135 to 153 um, carry 2.1 W/mm2 over their length. The north band peaks at 1.4 W/mm2, and the register port area needs nothing beyond the base pattern. We size the grid for the south band's peak, 6.2 A/mm2, with each strap segment fed from both ends:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Run T15's grid
+     - Drop
+     - New grid
+     - Drop
+   * - M1 and M2 rails, 5.4 um between stacks
+     - 18 uA a segment
+     - 0.34 mV
+     - unchanged
+     - 0.34 mV
+   * - V2 to V4 stack
+     - 3, 2 and 2 cuts, 20 ohm
+     - 0.36 mV
+     - 6, 4 and 1 cuts, 19 ohm
+     - 0.34 mV
+   * - M5 strap, 10.8 um between M6 straps
+     - 0.12 um, 0.36 mA
+     - 1.88 mV
+     - 0.216 um, 0.36 mA
+     - 1.05 mV
+   * - V5
+     - 2 cuts
+     - 2.13 mV
+     - 4 cuts
+     - 1.07 mV
+   * - M6 strap, 0.288 um
+     - 21.6 um between M7 straps, 1.45 mA
+     - 5.15 mV
+     - 10.8 um, 0.72 mA
+     - 1.29 mV
+   * - V6
+     - 21 cuts under a 0.544-um strap
+     - 0.56 mV
+     - 6 cuts under a 0.16-um strap
+     - 0.99 mV
+   * - sum
+     -
+     - 10.4 mV
+     -
+     - 5.1 mV
+
+Halving the M7 pitch is the largest gain, and M7 costs nothing in drop at this level, so its straps shrink to 0.16 um and take fewer tracks than before. The ends of the pattern matter as much as its pitch:
+
+* The south band's hottest rows lie under the slices, and in run T15 the M5 straps reached 9.3 um beyond the last M6 strap there. At the peak density such an end drops 5.6 mV on its own. The M6 pattern now ends 2 um under the slice row, which leaves 5.2 um above it to the first pair of the north band, where the density is a third.
+* The rows beside the table SRAMs ended up to 5.4 um past the last M5 strap. In run T15 a clock buffer of 97 uA at such an end dropped 11.6 mV in 4.3 um of rail. Every row end beside an SRAM now has an M5 pair within 1.2 um, which bounds that case at 3.2 mV.
+
+The own IR-drop check on the new grid, built by the pdn stage on run T15's floorplan with T15's cells at their placed positions (trial T15g in the run records), gives 7.13 mV on VDD and 6.92 mV on VSS (1.02% and 0.99%), against 15.26 and 13.27 mV on T15's own grid. The worst cells are large clock buffers. With M5 straps of 0.12 um the new grid gives 8.10 mV (1.16%) and leaves M5 at 9.8%. On T15 the check reads about 20% above the sign-off's analysis of the same grid (15.26 against 12.67 mV at the worst cell), so these figures are conservative. The slices' crossings drop 0.51 mV, which with the slice's own 4.92 mV is 0.78% against 3%, and the table SRAMs' crossings 2.7 mV.
+
+The straps take these shares of the routing tracks, counted as the strap's width plus twice the layer's wide spacing and one track width, over the track pitch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Run T15's grid, south and north band
+     - New grid, south and north band
+   * - M5
+     - vertical
+     - 9.7% and 9.7%
+     - 13.4% and 13.4%
+   * - M6
+     - horizontal
+     - 8.1% and 8.2%
+     - 8.5% and 8.6%
+   * - M7
+     - vertical
+     - 6.6%
+     - 6.0%
+
+Run T15's route was congested in the horizontal direction (2,333 of the 2,334 gcells in its congestion report), mostly at x 450 to 600 um just above the slice row, so the new grid adds no strap there and spends its extra tracks on vertical M5. The grid ends on M7, so M8 and M9 need no set_layer_rc. V6 arrays keep the 80 nm cut pitch, which leaves the 48 nm between cuts that the rule deck asks for.
+
 Clocks and resets
 -----------------
 
