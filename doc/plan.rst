@@ -171,7 +171,7 @@ The bands are far from uniform. The south band peaks at 4.3 W/mm2 over one 21.6 
      -
      - 5.1 mV
 
-Halving the M7 pitch is the largest gain, and M7 costs nothing in drop at this level, so its straps shrink to 0.16 um and take fewer tracks than before. The ends of the pattern matter as much as its pitch:
+The own check gives every cut the kit's resistance a cut, also the bar cuts of V4 and V5, which the kit's cut classes rate as 8 cuts each, so its via figures are upper bounds. Halving the M7 pitch is the largest gain, and M7 costs nothing in drop at this level, so its straps shrink to 0.16 um and take fewer tracks than before. The ends of the pattern matter as much as its pitch:
 
 * The south band's hottest rows lie under the slices, and in run T15 the M5 straps reached 9.3 um beyond the last M6 strap there. At the peak density such an end drops 5.6 mV on its own. The M6 pattern now ends 2 um under the slice row, which leaves 5.2 um above it to the first pair of the north band, where the density is a third.
 * The rows beside the table SRAMs ended up to 5.4 um past the last M5 strap. In run T15 a clock buffer of 97 uA at such an end dropped 11.6 mV in 4.3 um of rail. Every row end beside an SRAM now has an M5 pair within 1.2 um, which bounds that case at 3.2 mV.
