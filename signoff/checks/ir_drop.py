@@ -506,8 +506,8 @@ def build(design, net, tech_vias, routing_order, layer_order, sheet, cut_ohms, l
             wires.wires[wire]["points"].add(number)
 
     for shape, box in spread:
-        bottom_wires = list(layers.get(shape["bottom"], LayerWires(1)).overlapping(box)) if shape["bottom"] in layers else []
-        top_wires = list(layers.get(shape["top"], LayerWires(1)).overlapping(box)) if shape["top"] in layers else []
+        bottom_wires = list(layers[shape["bottom"]].overlapping(box)) if shape["bottom"] in layers else []
+        top_wires = list(layers[shape["top"]].overlapping(box)) if shape["top"] in layers else []
         if len(bottom_wires) != 1 or len(top_wires) != 1:
             raise Unreadable(f"{net}: a long via at {box} meets {len(bottom_wires)} wires of {shape['bottom']} and "
                              f"{len(top_wires)} of {shape['top']}, not one each")
