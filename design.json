@@ -95,7 +95,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=layers,lateread +seed=3",
-      "+test=resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=resets,resetports +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=errors +seed=5",
       "+test=respill +seed=6",
       "+test=oneslice +seed=7",

@@ -815,6 +815,7 @@ module acc_tb;
           "lateread": test_lateread();
           "xcheck": test_xcheck();
           "powerup": test_powerup();
+          "resetports": test_resetports();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         finish_run();

@@ -42,6 +42,7 @@ module acc_tb_axi_memory
   bit r_reorder = 1;                     // R bursts of different IDs may leave out of order
   bit b_hold = 0;                        // no B response is given while set
   bit r_hold = 0;                        // no R beat is given while set
+  int reset_lag = 0;                     // edges by which the NoC's own reset follows rst_n, at most 16
 
   typedef struct {
     longint unsigned low;
@@ -170,9 +171,19 @@ module acc_tb_axi_memory
     end
   end
 
+  // A NoC that synchronises the reset on its own side keeps offering responses for a few edges after
+  // rst_n falls, and answers nothing for as many edges after it rises.
+  logic [15:0] rst_history = '1;
+
   always @(posedge clk) begin
+    rst_history <= {rst_history[14:0], rst_n};
+  end
+
+  always @(posedge clk) begin
+    logic noc_rst_n;
+    noc_rst_n = (reset_lag == 0) ? rst_n : rst_history[reset_lag - 1];
     cycle <= cycle + 1;
-    if (!rst_n) begin
+    if (!noc_rst_n) begin
       awready <= 0;
       wready <= 0;
       arready <= 0;

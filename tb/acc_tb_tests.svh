@@ -1358,3 +1358,238 @@ task automatic test_powerup();
   end
   check_counters("powerup", 0);
 endtask
+
+// RESET EDGES AT THE PORTS
+// Every port is offered a transfer in every cycle around the rise and the fall of core_rst_n. A spill beat or
+// request that the pins take must be served in full. The table SRAM keeps its contents over a reset, so a
+// write response that the pins did not take must leave its entry as it was.
+int      port_edge = 0;
+int      port_fall_edge = 0;
+int      port_rise_edge = 0;
+bit      port_reset_low = 0;
+int      pin_b_first = 0;
+int      pin_r_first = 0;
+int      pin_b_taken = 0;
+int      pin_b_edges [$];
+int      pin_r_edges [$];
+int      pin_spill_edges [$];
+int      pin_request_edges [$];
+int      pin_aw_edges [$];
+int      pin_w_edges [$];
+
+// edges counted from the last fall of core_rst_n, which is edge 1
+function automatic string reset_edges(int edges [$]);
+  string text;
+  text = "";
+  foreach (edges[i]) begin
+    text = {text, $sformatf(" %0d", edges[i] - port_fall_edge + 1)};
+  end
+  return (text == "") ? " none" : text;
+endfunction
+
+always @(posedge core_clk) begin
+  port_edge++;
+  if (core_rst_n === 1'b0 && !port_reset_low) begin
+    port_reset_low = 1;
+    port_fall_edge = port_edge;
+  end else if (core_rst_n === 1'b1 && port_reset_low) begin
+    port_reset_low = 0;
+    port_rise_edge = port_edge;
+  end
+  if (axi_bvalid === 1'b1 && pin_b_first == 0) begin
+    pin_b_first = port_edge;
+  end
+  if (axi_rvalid === 1'b1 && pin_r_first == 0) begin
+    pin_r_first = port_edge;
+  end
+  if (npu_spill_valid === 1'b1 && npu_spill_ready === 1'b1) begin
+    pin_spill_edges.push_back(port_edge);
+  end
+  if (npu_req_valid === 1'b1 && npu_req_ready === 1'b1) begin
+    pin_request_edges.push_back(port_edge);
+  end
+  if (axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
+    pin_aw_edges.push_back(port_edge);
+  end
+  if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
+    pin_w_edges.push_back(port_edge);
+  end
+  if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+    pin_b_taken++;
+    pin_b_edges.push_back(port_edge);
+  end
+  if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+    pin_r_edges.push_back(port_edge);
+  end
+end
+
+task automatic test_resetports();
+  realtime core_low;
+  core_low = 16.0 * core_period + 0.001;
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 8;
+
+  // Release. Beats and requests wait at the pins from inside the reset through its rise, with every
+  // ready of the bench high. The registers are zero after the reset, so the tiles are dropped by LIMIT
+  // and the requests find no entry, and the counters and the error beats show that each was served.
+  for (int round = 0; round < 6; round++) begin
+    realtime fall;
+    inside_cycle();
+    core_rst_n = 0;
+    fall = $realtime;
+    cycles(3);
+    spill(40 + round, codec::tile_with_words(random_range(2, 32)), 0);
+    spill(50 + round, codec::tile_smooth(), 0);
+    request(round % 4, 40 + round);
+    request((round + 1) % 4, 50 + round);
+    #(fall + core_low + 0.001 * random_range(0, 2 * int'(core_period * 1000.0)) - $realtime);
+    pin_spill_edges.delete();
+    pin_request_edges.delete();
+    core_rst_n = 1;
+    shadow_reset();
+    wait_idle(3000, "resetports after a release");
+    if (pin_spill_edges.size() == 0 || pin_request_edges.size() == 0) begin
+      fail("resetports: no spill beat or no request was taken after a rise");
+    end else begin
+      note($sformatf("resetports: after a rise (edge 1 samples it high), first spill beat taken at edge %0d and first request at edge %0d",
+                     pin_spill_edges[0] - port_rise_edge + 1, pin_request_edges[0] - port_rise_edge + 1));
+    end
+    check_counters("resetports after a release", 1);
+  end
+
+  // Fall. A write response and the beats of a read are first offered at edge k of the reset (edge 1 is
+  // the first that samples core_rst_n low), and the NoC keeps offering them for ten edges, as one that
+  // synchronises the reset on its own side would.
+  u_memory.reset_lag = 10;
+  u_memory.b_delay_max = 0;
+  for (int k = -3; k <= 6; k++) begin
+    int          tile_index;
+    int          read_index;
+    int          request_number;
+    int          writes_before;
+    int          b_before;
+    logic [31:0] marker;
+    logic [31:0] written;
+    logic [31:0] data;
+    logic [31:0] info;
+    realtime     fall;
+    string       outcome;
+    tile_index = 300 + k;
+    read_index = 400 + k;
+    written = u_scoreboard.entry_word(0, 5, 0);
+    marker = random32();
+    if (marker == written) begin
+      marker = ~marker;
+    end
+    configure(LIMIT_LARGE, LIMIT_LARGE);
+
+    // the spill context's entry is marked, and the reload context gets a raw entry to read
+    csr_write(REG_TABLE_ADDR, 32'(tile_index));
+    csr_write(REG_TABLE_DATA, marker);
+    csr_write(REG_TABLE_CMD, 2);
+    csr_write(REG_TABLE_ADDR, 32'h0001_0000 | 32'(read_index));
+    csr_write(REG_TABLE_DATA, 32'h8000_0000 | (32'd31 << 26));
+    csr_write(REG_TABLE_CMD, 2);
+
+    // a 5-word block written with its response held, and a read with its beats held
+    u_memory.b_hold = 1;
+    u_memory.r_hold = 1;
+    writes_before = u_memory.writes_done;
+    request_number = u_scoreboard.requests.size();
+    spill(tile_index, codec::tile_with_words(5), 0);
+    request((k + 3) % 4, read_index);
+    while (u_memory.writes_done == writes_before || u_scoreboard.requests.size() <= request_number ||
+           !u_scoreboard.requests[request_number].ar_seen) begin
+      @(posedge core_clk);
+    end
+    // blocks of other tiles are written through the fall, their responses held with the first
+    for (int t = 0; t < 4; t++) begin
+      spill(700 + 8 * (k + 3) + t, codec::tile_with_words(random_range(16, 32)), 0);
+      cycles(12);
+    end
+
+    // spill beats and requests wait at the pins through the fall as well
+    for (int t = 0; t < 4; t++) begin
+      spill(600 + t, codec::tile_smooth(), 0);
+      request(t, 600 + t);
+    end
+    cycles(4);
+
+    b_before = pin_b_taken;
+    pin_b_first = 0;
+    pin_r_first = 0;
+    pin_b_edges.delete();
+    pin_r_edges.delete();
+    pin_spill_edges.delete();
+    pin_request_edges.delete();
+    pin_aw_edges.delete();
+    pin_w_edges.delete();
+    // the responses are let go first for k up to 2, and the reset falls first beyond that
+    @(posedge core_clk);
+    if (k <= 2) begin
+      #0.1;
+      u_memory.b_hold = 0;
+      u_memory.r_hold = 0;
+      cycles(2 - k);
+      #0.3;
+      core_rst_n = 0;
+      fall = $realtime;
+    end else begin
+      #0.1;
+      core_rst_n = 0;
+      fall = $realtime;
+      cycles(k - 2);
+      #0.3;
+      u_memory.b_hold = 0;
+      u_memory.r_hold = 0;
+    end
+    #(fall + core_low - $realtime);
+    core_rst_n = 1;
+    shadow_reset();
+    cycles(12);
+
+    csr_write(REG_TABLE_ADDR, 32'(tile_index));
+    csr_write(REG_TABLE_CMD, 1);
+    csr_read(REG_TABLE_DATA, data);
+    csr_read(REG_TABLE_INFO, info);
+    outcome = "neither";
+    if (data == marker) begin
+      outcome = "kept";
+    end else if (data == written) begin
+      outcome = "updated";
+    end
+    note($sformatf("resetports: B and R offered from edge %0d and %0d of the reset, B taken at edges%s, R taken at edges%s, entry %s",
+                   pin_b_first - port_fall_edge + 1, pin_r_first - port_fall_edge + 1,
+                   reset_edges(pin_b_edges), reset_edges(pin_r_edges), outcome));
+    note($sformatf("resetports: spill beats taken at edges%s, requests at%s, AW at%s, W at%s",
+                   reset_edges(pin_spill_edges), reset_edges(pin_request_edges), reset_edges(pin_aw_edges),
+                   reset_edges(pin_w_edges)));
+    if (pin_b_first - port_fall_edge + 1 != k || pin_r_first - port_fall_edge + 1 != k) begin
+      fail($sformatf("resetports: the response and the read beats were first offered at edges %0d and %0d of the reset, not %0d",
+                     pin_b_first - port_fall_edge + 1, pin_r_first - port_fall_edge + 1, k));
+    end
+    if (info[8] || info[10]) begin
+      fail($sformatf("resetports: entry %0d after the reset has TABLE_INFO %h, where a clean entry without its valid bit was due",
+                     tile_index, info));
+    end
+    if (pin_b_taken == b_before && data != marker) begin
+      fail($sformatf("resetports: entry %0d reads %h after a reset, where the marker %h stood and the pins took no write response",
+                     tile_index, data, marker));
+    end else if (data != marker && data != written) begin
+      fail($sformatf("resetports: entry %0d reads %h after a reset, neither the marker %h nor the block's entry %h",
+                     tile_index, data, marker, written));
+    end
+    wait_idle(3000, "resetports after a fall");
+    check_counters("resetports after a fall", 1);
+  end
+  u_memory.reset_lag = 0;
+  u_memory.b_delay_max = 4;
+
+  // the codec still works
+  configure(LIMIT_LARGE, LIMIT_LARGE);
+  start_traffic(8, 1, 0);
+  wait_spill_done();
+  start_traffic(8, 0, 1);
+  wait_idle(6000, "resetports final traffic");
+  check_counters("resetports final", 0);
+endtask
