@@ -73,6 +73,14 @@ module acc_tb_port_checker
   int ready_delay = -1;                  // samples from the rise to npu_spill_ready high, last reset
   int ready_delay_max = 0;
   bit measuring_ready = 0;
+  int first_low_edge = 3;
+
+  // A synchroniser whose first stage resolves late takes the fall one edge later.
+  initial begin
+    if ($test$plusargs("reset_skew")) begin
+      first_low_edge = 4;
+    end
+  end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -86,7 +94,7 @@ module acc_tb_port_checker
       core_edges_low = 0;
       core_edges_high++;
     end
-    core_blocked = (!core_rst_n && core_edges_low >= 3) ||
+    core_blocked = (!core_rst_n && core_edges_low >= first_low_edge) ||
                    (core_rst_n && core_edges_high <= 2 && core_edges_low_last >= 3);
     if (core_blocked) begin
       core_reset_acted = 1;
