@@ -41,3 +41,20 @@ sim-power-up:
 	failed=$$(grep -c failed $(SIM_DIR)/sim-power-up.log); \
 	echo "$(POWER_UP_STARTS) power-up starts, $$failed failed" | tee -a $(SIM_DIR)/sim-power-up.log; \
 	test $$failed -eq 0
+
+# The reset watch is bound into the RTL, since a netlist keeps none of its names, so it runs here and not in the
+# sign-off bench. The second run lets one synchroniser, picked at random, take each change of core_rst_n one edge
+# late, as a first stage that resolves to the old level would.
+.PHONY: sim-reset-edges
+
+sim-reset-edges:
+	mkdir -p $(SIM_DIR)
+	status=0; \
+	for skew in plain skew; do \
+	  log=$(SIM_DIR)/sim-reset-edges-$$skew.log; \
+	  poppy sim -f $(SIM_FILES) tb/acc_tb_reset_watch.sv --top acc_tb --seed $(SIM_SEED) +test=resets,resetports \
+		+seed=$(SIM_SEED) $$(test $$skew = skew && echo +reset_skew) > $$log 2>&1 || status=1; \
+	  grep -x 'BENCH PASS' $$log > /dev/null && grep 'reset watch: .* recorded' $$log > /dev/null || status=1; \
+	  echo "$$skew: $$(grep -m 1 '^BENCH' $$log)"; \
+	done; \
+	test $$status -eq 0
