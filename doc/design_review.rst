@@ -36,7 +36,7 @@ Findings
      - A reset alone in mid-traffic shifts later tiles by the beats already sent, lets a stale write burst update the table, and leaves ready outputs live into the reset.
      - high
      - Beat number and tile index on every spill beat with partial tiles dropped, port outputs held low through reset, and the NoC port reset with ``core_rst_n``.
-     - ``test=resets``, ``test=framing``
+     - ``test=resets``, ``test=resetports``, ``test=framing``
    * - R5
      - A never-written or stale table entry often decodes clean and issues a read at a random address.
      - high
@@ -96,7 +96,7 @@ Findings
      - Port outputs forced low by the raw asynchronous reset fall at any point of the cycle, inside the NPU's setup window.
      - medium
      - Reset assertion is synchronised as well as release, and port outputs are held low from a ``core_clk`` flop that asserts no later than the logic's reset.
-     - ``test=resets``
+     - ``test=resets``, ``test=resetports``; the reset watch (``make sim-reset-edges``)
 
 Later architecture changes
 --------------------------
@@ -113,7 +113,7 @@ Later architecture changes
      - ``test=workload`` figure ``spill_tile_cycles``
    * - Port outputs held low from a synchronised reset, on the AXI4 port too
      - Case C6. The NoC port is reset with ``core_rst_n`` and ignores its inputs in reset, so the two cycles before the outputs fall carry no transfer.
-     - ``test=resets``
+     - ``test=resets``, ``test=resetports``; the reset watch (``make sim-reset-edges``)
    * - Reload FIFO of nine beats in place of six
      - The slice answers a pull five cycles after the top sends it, so a pull and its beat are nine cycles apart at the top. With six beats of space the top could keep only six pulls in flight, and the reload stream would run at two thirds of its rate.
      - ``test=workload`` figure ``reload_tile_cycles``
@@ -128,7 +128,7 @@ Later architecture changes
      - ``test=workload`` figure ``reload_tile_cycles``, ``test=backpressure``
    * - North half of the reload side reset from the north band's copy, AXI4 read channels held low by the AXI4 port's reset flop
      - In run T2 the single reload reset flop in the south band served the size table, request path, read router and register file in the north, and its tree crossed the slice row (up to 355 ps missed). ``axi_arvalid`` and ``axi_rready`` were held by the NPU port's flop on the south edge and missed by 156 ps (same record, section Resets and port blocks). Both copies leave reset on the same edge, so no cycle changes.
-     - ``test=resets``; the random-start simulation of the resets
+     - ``test=resets``; the random-start simulation of the resets; the reset watch (``make sim-reset-edges``)
    * - Reload gather register's clock gates and slice select driven from the pulls, delayed by five edges, in place of the slices' ``rl_valid``
      - On the routed top of run T12 the four slices' ``rl_valid`` reached the gather register's gate enables across the die in one cycle and missed by 99.6 ps at sign-off, and the queue of pulled slices that chose the select missed by 71.2 ps in the flow's routed timing. A slice answers every pull exactly five edges after the top's ``rl_pull`` flop, so the delayed pulls give both a cycle ahead from local flops. The FIFO's write still follows ``rl_valid``.
      - ``test=workload`` figure ``reload_tile_cycles``, ``test=backpressure``, ``test=latency``
