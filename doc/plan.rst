@@ -220,11 +220,42 @@ Clocks and resets
 
 * Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns and ``scan_en`` and ``scan_mode`` are 1.
 * Setup uncertainty is 21 ps and hold uncertainty 8 ps, with 5% on-chip variation early and late on cells and nets.
-* Insertion delay is at most 650 ps from the clock port to every flop and SRAM clock pin, with skew of at most 120 ps, at every corner. A slice's own tree takes about 300 ps, so the top's trunk gets 650 - 300 - 40 = 310 ps, the 40 ps covering the late derate. The trunk is a balanced tree along the north band, and the south band's registers take the clock through the channels. SRAM clock pins hang on the register tree. Each slice's clock pin leads the top's mean register arrival by the slice's mean internal clock path (220 ps at SS), so that the slices' registers and the top's are clocked together on average.
+* Insertion delay is at most 650 ps from the clock port to every flop and SRAM clock pin, with skew of at most 120 ps, at every corner. The tree is described below.
+* SRAM clock pins hang on the register tree, each behind a buffer of its own beside a register leaf near the pin.
 * Each reset is synchronised in its own domain, assertion and release alike. ``reg_rst_n`` is also synchronised in ``core_clk``, and the register file takes no request while it is low, because at power-up the front end can show a request from its start state. ASAP7 has no scan flop with an asynchronous reset, so control state takes a synchronous reset and datapath registers take none. Port valid and ready outputs are held low from a ``core_clk`` flop, so they fall at a clock edge.
 * ``core_rst_n`` has four synchronisers, one for the logic and one beside each port group (NPU ports on the south edge, AXI4 write channels and AXI4 read channels in the north-east corner). Two stages follow the logic's synchroniser, and the second is copied for each group of logic, so that no reset tree crosses the slice row. Two copies in the south band reset the spill port and dispatch, and the request and reload ports. The north copy resets the write engine, the size table, the request path, the read router and the register file. Every copy and each slice leave reset on the same edge. ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are held low by the write channels' flop, and ``axi_arvalid`` and ``axi_rready`` by the read channels' flop, so that no one flop drives outputs along the north edge. In run T15 the single AXI4 flop missed output setup by 25.4 ps. The port synchronisers change on the third edge that samples a new level of ``core_rst_n``, the distribution stage and the slices' reset inputs on the fourth, the logic's copies and the slices' own reset registers on the fifth, and the first ready output rises on the sixth (``make sim-reset-edges``). Each group's synchroniser is a full two-flop chain, so when ``core_rst_n`` changes close to an edge the groups can fall or rise one edge apart. At a rise the logic is still in reset on both of those edges and its valid and ready flops are low, so no port opens before the logic. At a fall the logic still runs on both edges with its ports already held, and every port counts a transfer from its pins, so a response or read beat that a held port did not take changes no state.
 * Full scan with mux-D flops. Eight chains a slice and four at the top give ``scan_in[35:0]`` and ``scan_out[35:0]``, chains 8s to 8s+7 running through slice s. No chain mixes clock domains or ends on a synchroniser's first stage.
 * Clock gates are ICG cells behind a wrapper with the test enable on ``scan_en``. A register of the top wider than 256 bits (spill capture slots, reload gather register, FIFO entries and output registers) is gated in groups of at most 128 data bits in pin order, each group from its own gate on the shared enable, so that no gate's tree spans the south edge.
+
+Clock tree
+----------
+
+``core_clk`` enters on the west edge, level with the slices' north edge, and the farthest slice's clock pin is 874 um away. We place the top's trunk rather than leave it to the tree builder, which balanced every register against the far end of the die through 18 levels in run T15 (619 to 712 ps at SS, flat).
+
+* The spine runs from the pin along the slices' north edge to the central channel. There it splits into two H-shaped branches, one along the north edge and one, down the channel, along the south edge. Each branch splits again midway between two slices, and its leaves stand above or below each slice's centre, so every leaf of a branch is the same distance from the pin.
+* Each branch and each run of more than 250 um starts with a buffer of its own at its branch point, and repeaters stand every 250 um at most. The trunk uses BUFx16f cells and 0.288 um wires with 0.288 um spacing on M6 and M7, which take the wire's delay to a few ps a stage.
+* The north leaves drive the slices' clock pins. Each of the eight leaves feeds a tap buffer in the middle of its band, above or below its slice, and every register and clock gate of the top hangs from the tap of its band and slice column. The tree builder builds the trees below the taps, the gated nets first, so that the taps' trees see the time behind each gate.
+* Every tap, the slices' pins among them, is then delayed by buffers ahead of it until the mean arrival of its registers is within 5 ps of the latest tap's. A slice's registers count at its pin's arrival plus the slice's mean internal path, 220 ps at SS. The slices' and the top's registers are thus clocked together on average, and the port registers of an interface all hang from taps with the same mean.
+
+The budget at SS, from the port to the latest clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - trunk to a slice's clock pin
+     - 280 ps
+   * - slice's own tree (run R5: 224 to 266 ps)
+     - 270 ps
+   * - slice's latest register
+     - 550 ps
+   * - trunk to a tap, tap tree and clock gate to the top's latest register
+     - 560 ps
+   * - margin for the revision's changes and on-chip variation
+     - 40 ps
+   * - limit
+     - 650 ps
 
 Budgets
 -------

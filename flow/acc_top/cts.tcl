@@ -3,6 +3,10 @@ source [file join [file dirname [info script]] .. common.tcl]
 
 read_stage 3_place
 
+# Estimates from the extraction rules, which the trunk's wide wires need: by the layers' values alone the
+# placement's estimate put the slices' clock pins about 90 ps earlier than extraction after routing did.
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_clocks [detach_sram_clocks]
@@ -17,7 +21,7 @@ set sram_clocks [detach_sram_clocks]
 # builds the trees of the registers around it.
 set trunk_master [[ord::get_db] findMaster [setting TRUNK_BUFFER BUFx16f_ASAP7_75t_SL]]
 set tap_master [[ord::get_db] findMaster [setting TAP_BUFFER BUFx16f_ASAP7_75t_SL]]
-set repeater_pitch [setting TRUNK_REPEATER_PITCH 300]
+set repeater_pitch [setting TRUNK_REPEATER_PITCH 250]
 
 proc clock_cell {name master x y} {
     set inst [odb::dbInst_create $::block $master $name]
@@ -34,17 +38,18 @@ proc clock_net {name} {
     return $net
 }
 
-# Buffers from a net whose driver stands at the first point to the second, one every repeater pitch and the
-# last on the second point; returns the net that the last one drives.
+# Buffers from a net whose driver stands at the first point to the second, one at the first point, which
+# keeps a branch's wire off the net that feeds it, then one every repeater pitch, the last on the second
+# point; returns the net that the last one drives.
 proc trunk_run {net name from to master {count 0}} {
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     if {$count == 0} {
-        set count [expr {max(1, int(ceil($length / $::repeater_pitch - 0.01)))}]
+        set count [expr {int(ceil($length / $::repeater_pitch - 0.01))}]
     }
-    for {set index 1} {$index <= $count} {incr index} {
-        set share [expr {double($index) / $count}]
+    for {set index 0} {$index <= $count} {incr index} {
+        set share [expr {$count == 0 ? 1.0 : double($index) / $count}]
         set x [expr {$x0 + $share * ($x1 - $x0)}]
         set y [expr {$y0 + $share * ($y1 - $y0)}]
         set inst [clock_cell ${name}_$index $master $x $y]
@@ -90,8 +95,7 @@ foreach iterm [$port_net getITerms] {
     lappend sinks $iterm
     $iterm disconnect
 }
-set root [trunk_run $port_net clock_root [list 0.0 $port_y] [list 2.0 $port_y] $trunk_master 1]
-set spine [trunk_run $root clock_spine [list 2.0 $port_y] [list $centre $north_row] $trunk_master]
+set spine [trunk_run $port_net clock_spine [list 2.0 $port_y] [list $centre $north_row] $trunk_master]
 
 # NORTH AND SOUTH BRANCHES
 # The central channel has no rows, so the drop to the south band is one buffer's wire.
@@ -118,11 +122,14 @@ foreach entry $slice_pins {
     set index [lsearch -exact $slice_pins $entry]
     [lindex $entry 1] connect [dict get $leaves north $index]
 }
-foreach side {north south} row [list $north_tap_row $south_tap_row] leaf_row [list $north_row $south_row] {
+foreach side {north south} row [list $north_tap_row $south_tap_row] {
     foreach column $columns {
         set index [lsearch -exact $columns $column]
-        set net [trunk_run [dict get $leaves $side $index] clock_${side}_tap$index [list $column $leaf_row] \
-            [list $column $row] $tap_master]
+        set tap [clock_cell clock_${side}_tap$index $tap_master $column $row]
+        [$tap findITerm A] connect [dict get $leaves $side $index]
+        set net [clock_net clock_${side}_tap${index}_net]
+        [$tap findITerm Y] connect $net
+        lappend trunk_cells $tap
         dict set taps $side$index $net
     }
 }
@@ -252,7 +259,7 @@ proc tap_input {tap} {
         return [[lindex $::slice_pins $index 2] findITerm core_clk]
     }
     regexp {^([a-z]+)([0-9])$} $tap -> side index
-    return [[$::block findInst clock_${side}_tap${index}_1] findITerm A]
+    return [[$::block findInst clock_${side}_tap$index] findITerm A]
 }
 
 set slice_lead [setting SLICE_CLOCK_LEAD 220]
