@@ -190,12 +190,10 @@ views-acc_slice: $(SLICE_VIEWS) $(BUILD)/acc_slice/acc_slice.lef
 
 # PICTURES
 # The routed layout of each level for the README, drawn from its final DEF.
-DENSITY_acc_top := 1
-
 define picture_rules
 picture-$(1): $(BUILD)/$(1)/6_final.done
 	env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$(1)/6_final.def \
-	  BLOCK_LEFS="$$(BLOCK_LEF_$(1))" DENSITY=$$(or $$(DENSITY_$(1)),0) WIDTH=2000 PNG=doc/images/$(1).png \
+	  BLOCK_LEFS="$$(BLOCK_LEF_$(1))" WIDTH=2000 PNG=doc/images/$(1).png \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 endef
 

@@ -19,27 +19,18 @@ foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) :
 read_def $::env(DEF)
 
 # VIEW
-# Wires and fill would hide the floorplan at this scale: cells and macros are drawn.
+# Cells, macros and the routed wires on M4 and above: the clock trunk, the stream buses and the long crossings.
+# Fill, supply straps and the crowded lower layers would hide the rest at this scale.
 set options {}
 foreach {control value} {
-    Nets/Signal false
-    Nets/Clock false
-    Nets/Reset false
     Nets/Power false
     Nets/Ground false
     {Instances/Physical/Fill cell} false
     Layers/M1 false
     Layers/M2 false
     Layers/M3 false
-    Layers/M4 false
-    Layers/M5 false
 } {
     lappend options -display_option [list $control $value]
-}
-
-# At the top's scale a cell is under a pixel, so the top is drawn as the density of its placement.
-if {[info exists ::env(DENSITY)] && $::env(DENSITY)} {
-    lappend options -display_option [list {Heat Maps/Placement Density} true]
 }
 
 save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1200}] {*}$options $::env(PNG)
