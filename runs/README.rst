@@ -156,6 +156,36 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - not recorded
      - `top_clock`_
+   * - T16a (trial, not committed)
+     - acc_top
+     - final, from T15's netlist and placement with the placed clock trunk
+     - -29.4
+     - -6,878
+     - +1.4 (tightened spill inputs)
+     - 2,782 tracks over adjusted capacity, all with free tracks
+     - 0
+     - not recorded
+     - `top_trunk`_
+   * - T16 (commit 5b4628b)
+     - acc_top
+     - final (fill, GDS), routed ECO
+     - -39.5
+     - -37,353
+     - +1.3 (tightened spill inputs)
+     - 751 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 22,916
+     - `top_trunk`_
+   * - T17 (trial, not committed)
+     - acc_top
+     - detailed route, routed ECO, from T16's placement
+     - -48.3
+     - -41,121
+     - +3.2 (tightened spill inputs)
+     - 1,392 tracks over adjusted capacity, all with free tracks
+     - 0
+     - not recorded
+     - `top_trunk`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst
@@ -164,3 +194,4 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
 .. _top_route: top_route.rst
 .. _top_freeze: top_freeze.rst
 .. _top_clock: top_clock.rst
+.. _top_trunk: top_trunk.rst
