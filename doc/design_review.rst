@@ -147,3 +147,113 @@ Later architecture changes
    * - Departure register of the request port moved into the size table beside its SRAMs, as the table's lookup register
      - In the placed top after the placement change that keeps a gate on the side of the slice row where its fan-in lies, the 64 ``read_row`` endpoints of the size table missed by up to 119 ps at the slow corner. Their path started at the departure register in the south band, crossed the slice row in about 320 ps of wire and repeaters, and then went through about 380 ps of address and valid-row select logic in the north band. The move had waited for that placement change, because the head logic of the request port was pulled north with the register (Long paths of the top at placement, section Size table). The request now crosses the slice row in the cycle that decides its departure, and the register is the same one, so request to ``axi_arvalid`` stays six cycles. The old-layer idle flag counts a request in the lookup register as pending.
      - ``test=latency`` figure ``reload_ar_cycles``; ``test=lateread`` for the idle flag; placed timing of the top
+
+Review of the clock trunk, power grid and reset changes
+-------------------------------------------------------
+
+The placed clock trunk, the grid sized from current density and the AXI4 reset synchronisers by channel were reviewed from the requirements and the changed plan alone, by a reviewer with no part in them. Each finding is answered by a run, a test or an open item. Figures are from run T16 unless named otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Finding
+     - Severity
+     - Answer
+     - Covered by
+   * - K1
+     - The south leaves are some 165 um further from the pin than the north leaves, so the south taps could set the latest arrival.
+     - major
+     - They do: by extraction the north leaves are reached at 323 to 334 ps and the south leaves at 394 to 399 ps, and the taps are balanced to the latest south tap.
+     - record of run T16; insertion-delay and skew script
+   * - K2
+     - Skew has no budget, and the taps are balanced on their means only.
+     - major
+     - The plan's table now carries skew. Flat skew is 80.9 ps at SS, 60.7 ps at TT and 56.6 ps at FF against 120 ps.
+     - insertion-delay and skew script at every corner
+   * - K3
+     - The slices' mean internal path of 220 ps lies below the flat range of their tree in run R5 (224 to 266 ps).
+     - major
+     - Open. 220 ps is the middle of the slice view's clock-tree paths (190 and 244 ps at its characterisation slew). The lead should come from the flat arrivals of the slices' registers.
+     - open; flat timing script
+   * - K4
+     - Buffer chains at the taps and gated trees scale differently from SS to FF, so the balance may not hold at every corner.
+     - major
+     - The sign-off's port-register skew is measured at every corner, and the flat skew falls from SS to FF.
+     - sign-off item ``clocks``; insertion-delay and skew script
+   * - K5
+     - The slices and the south band's stream registers share the trunk only up to the central split, so on-chip variation costs the slice crossings.
+     - major
+     - The reload gather remains the worst setup path at sign-off (-47.0 ps).
+     - sign-off item ``slack``; open
+   * - K6, K7, K23
+     - The ports leave and enter reset a few edges before the logic behind them, and every copy must leave reset on the same edge.
+     - major
+     - No fault. Every ready output is reset and gated by its port block, every handshake counted uses the gated pin, and all copies and the slices change on the same edge.
+     - ``test=resetports``; ``make sim-reset-edges``
+   * - K8
+     - The asynchronous reset reaches four synchronisers up to 1 mm apart.
+     - minor
+     - Bounded to 709 ps from the pins by the constraints, and the crossings check names every synchroniser.
+     - sign-off items ``slack`` and ``crossings``
+   * - K9
+     - One flop holds the NPU port's valid and ready outputs along the whole south edge.
+     - minor
+     - No NPU valid or ready output misses at sign-off. The output misses are on the reload data (-2.5 ps).
+     - sign-off item ``slack``
+   * - K10
+     - In the revision the AXI4 registers stay in the north-east corner while the budget tightens.
+     - major
+     - The revision script and its record on T15 measure it.
+     - record of the revision
+   * - K11
+     - The grid's trial predates the new tree, whose trunk buffers sit in the sparse strip above the slices.
+     - major
+     - The own IR-drop check is run on T16's layout.
+     - ``make check-ir-acc_top``
+   * - K12
+     - The analysis feeds every M7 strap along its length, so drop between the chip's own feed points is counted nowhere.
+     - major
+     - Open. The integration notes must state the feed that the top assumes.
+     - open
+   * - K13
+     - No electromigration figure is given for the grid or the trunk.
+     - major
+     - Open. The ASAP7 technology LEF gives no current limits.
+     - open
+   * - K14, K15, K16
+     - Via stack resistance, the M5 and M6 track share and the M6 pattern's edge near the slice row.
+     - minor
+     - The global route of T16 overflows 751 tracks against 829 on T15, all with free tracks. The north band begins at the slice row's north edge.
+     - record of run T16; ``make check-ir-acc_top``
+   * - K17
+     - The wide trunk adds M6 wiring along the slices' north edge, where T15 was congested.
+     - minor
+     - Trial T16a, with the trunk's rule also on the tap trees, overflowed 2,782 tracks; T16, with the rule on the trunk alone, 751.
+     - record of run T16
+   * - K18
+     - The insertion-delay table did not add up.
+     - minor
+     - Rewritten with the margin and the measured figures.
+     - plan, section Clock tree
+   * - K19, K22
+     - The slices' stream registers may sit at the late end of their tree, and no input slew is agreed at a slice's clock pin.
+     - minor
+     - Flat timing across the hierarchy reads both: setup -35.8 ps, hold +18.7 ps at SS.
+     - flat timing script
+   * - K20, K21
+     - Hold repair and the clock gates' enables have no budget.
+     - minor
+     - Hold at FF misses by 8.8 ps on 12 scan inputs. The AXI4 write data's clock gate is gone.
+     - sign-off item ``slack``
+   * - K24
+     - It is not stated whether a slice's 81.65 mW includes its SRAMs.
+     - minor
+     - It is the slice's own sign-off power, which counts each of its six SRAMs at the 4 mW that the limits give them.
+     - slice's sign-off item ``power``
+   * - K25
+     - ``reg_clk`` is not described.
+     - minor
+     - Its tree is built below its own pin, 196.1 to 197.7 ps at SS.
+     - insertion-delay and skew script

@@ -237,25 +237,29 @@ Clock tree
 * The north leaves drive the slices' clock pins. Each of the eight leaves feeds a tap buffer in the middle of its band, above or below its slice, and every register and clock gate of the top hangs from the tap of its band and slice column. The tree builder builds the trees below the taps, the gated nets first, so that the taps' trees see the time behind each gate.
 * Every tap, the slices' pins among them, is then delayed by buffers ahead of it until the mean arrival of its registers is within 5 ps of the latest tap's. A slice's registers count at its pin's arrival plus the slice's mean internal path, 220 ps at SS. The slices' and the top's registers are thus clocked together on average, and the port registers of an interface all hang from taps with the same mean.
 
-The budget at SS, from the port to the latest clock pin:
+The budget at SS, from the port to the latest clock pin, leaves 40 ps of the 650-ps limit for the late revision's changes and for on-chip variation on the trunk. Run T16 misses it:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Budget
-   * - trunk to a slice's clock pin
-     - 280 ps
-   * - slice's own tree (run R5: 224 to 266 ps)
+     - Run T16, flat, SS
+   * - trunk to a slice's clock pin, with its balance buffers
+     - 340 ps
+     - about 330 ps
+   * - slice's own tree (run R5)
      - 270 ps
-   * - slice's latest register
-     - 550 ps
-   * - trunk to a tap, tap tree and clock gate to the top's latest register
-     - 560 ps
-   * - margin for the revision's changes and on-chip variation
-     - 40 ps
-   * - limit
-     - 650 ps
+     - 224 to 266 ps
+   * - latest SRAM, the slices' and the table's
+     - 610 ps
+     - 642.3 ps
+   * - latest flop of the top, through its tap, tap tree and clock gate
+     - 610 ps
+     - 653.9 ps
+   * - skew over every flop and SRAM
+     - 120 ps
+     - 80.9 ps
 
 Budgets
 -------
