@@ -44,6 +44,18 @@ env LEVEL=$(1) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(STAGE_HOOKS) \
   $(PNR) -threads $(THREADS) -no_splash -exit -log $(BUILD)/$(1)/$(FILE_$(2)).log $(call stage_script,$(1),$(2)) > /dev/null
 endef
 
+# REVISION
+# $(call revise,REVISION,SCRIPT,BASE,OUT) runs a revision's script on the base's final database, with the
+# revision's constraints, and writes the revised layout into OUT.
+define revise
+env THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC=$(SDC_FUNC_$(1)) \
+  SHIFT_SDC=$(SDC_SHIFT_$(1)) \
+  IN=$(3) \
+  OUT=$(4) \
+  $(PNR) -threads $(THREADS) -no_splash -exit -log $(4)/6_final.log $(2) > /dev/null
+endef
+
 # TIMING VIEWS
 # $(call timing_view,LEVEL,CORNER,LEF) writes the level's Liberty view at one corner in a session of its own, and
 # its abstract as LEF where one is named.
