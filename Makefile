@@ -201,6 +201,43 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
 
+# REVISION WITH AXI4 ON THE EAST EDGE
+# The revision is a script on the base's final top: the base is built as above, and the script works on a copy
+# of its database in a folder of its own. The RTL and the tests are unchanged, so the revision applies no patch,
+# and its slices are the base's. Its constraints carry the revision's port budgets.
+REVISION := acc_top_eco
+TOP_acc_top_eco := acc_top
+SDC_FUNC_acc_top_eco := eco/acc_top.func.sdc
+SDC_SHIFT_acc_top_eco := eco/acc_top.shift.sdc
+MACRO_LEF_acc_top_eco = $(MACRO_LEF_acc_top)
+BLOCK_LEF_acc_top_eco = $(BLOCK_LEF_acc_top)
+BLOCK_GDS_acc_top_eco = $(BLOCK_GDS_acc_top)
+EMPTY_CELLS_acc_top_eco := $(EMPTY_CELLS_acc_top)
+
+$(BUILD)/acc_top_eco/6_final.hash: $(BUILD)/acc_top/6_final.done $(UPSTREAM_acc_top) FORCE
+	$(call stamp,$@,eco/eco.tcl $(call shared_flow,acc_top) $(BUILD)/acc_top/6_final.odb \
+	  $(SDC_FUNC_acc_top_eco) $(SDC_SHIFT_acc_top_eco) $(UPSTREAM_acc_top) tools/tools.mk,acc_top_eco)
+
+$(BUILD)/acc_top_eco/6_final.done: $(BUILD)/acc_top_eco/6_final.hash
+	@echo "revision of acc_top, log in $(BUILD)/acc_top_eco/6_final.log"
+	@$(call revise,acc_top_eco,eco/eco.tcl,$(BUILD)/acc_top/6_final.odb,$(BUILD)/acc_top_eco) \
+	  || { tail -30 $(BUILD)/acc_top_eco/6_final.log; exit 1; }
+	@test -f $(BUILD)/acc_top_eco/6_final.def || { echo "the revision wrote no $(BUILD)/acc_top_eco/6_final.def"; exit 1; }
+	@touch $@
+
+$(eval $(call gds_rules,acc_top_eco))
+
+.PHONY: eco eq-acc_top_eco signoff-acc_top_eco
+eco: final-acc_top_eco
+
+# The revision's netlist is proved against the unchanged RTL of the top, with the synthesis stages of the base.
+eq-acc_top_eco: synth-acc_top $(BUILD)/acc_top_eco/6_final.done
+	$(call layout_netlist,$(BUILD)/acc_top_eco/6_final.odb,$(BUILD)/acc_top_eco/6_final.eq/layout.v)
+	$(call equivalence,acc_top,$(BUILD)/acc_top_eco/6_final.eq/layout.v,$(BUILD)/acc_top_eco/6_final.eq)
+
+signoff-acc_top_eco: final-acc_top_eco signoff-acc_slice
+	signoff run signoff/acc_top_eco.toml
+
 # CHECKS
 # Early sign-off judges the placed design where one exists, else the synthesized netlist.
 latest_layout = $(lastword $(wildcard $(foreach stage,$(STAGES),$(call stage_output,$(1),$(stage)))))

@@ -89,3 +89,38 @@ check-floorplan-$(1):
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call floorplan_rules,$(level))))
+
+# REVISION WITH AXI4 ON THE EAST EDGE
+# Cells added, removed, resized or moved at each level against the base, with the slices and SRAMs fixed. The
+# revision takes the base's slices as they are, so the slice's own layout is compared with the one it uses.
+REVISION_SLICE_DEF := $(BUILD)/acc_slice/6_final.def
+
+.PHONY: check-revision check-disturbance-acc_top_eco check-clock-compare-acc_top_eco
+check-revision: check-disturbance-acc_top_eco check-clock-compare-acc_top_eco
+
+check-disturbance-acc_top_eco: $(BUILD)/acc_top_eco/6_final.done
+	@mkdir -p $(CHECK_DIR)
+	python3 signoff/checks/disturbance.py --level acc_top --base $(BUILD)/acc_top/6_final.def \
+	  --revision $(BUILD)/acc_top_eco/6_final.def --limit 6 --fixed acc_slice 'fakeram7_*' \
+	  --list $(CHECK_DIR)/acc_top_eco.disturbance.tsv
+	python3 signoff/checks/disturbance.py --level acc_slice --base $(BUILD)/acc_slice/6_final.def \
+	  --revision $(REVISION_SLICE_DEF) --limit 3 --fixed 'fakeram7_*'
+
+# Every flop and SRAM clock pin's arrival, flat with the slices, at every corner, within 10 ps of the base. Each
+# layout and corner is read in a session of its own.
+check-clock-compare-acc_top_eco: $(BUILD)/acc_top_eco/6_final.done
+	@mkdir -p $(CHECK_DIR)
+	@for layout in acc_top acc_top_eco; do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    log=$(CHECK_DIR)/$$layout.$$corner.clock_arrivals.log; \
+	    env LEVEL=acc_top CORNER=$$corner BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      NETLIST=$(BUILD)/$$layout/6_final.v SPEF=$(BUILD)/$$layout/6_final.$$corner.spef \
+	      ARRIVALS=$(CHECK_DIR)/$$layout.$$corner.clock_arrivals.tsv \
+	      sta -no_splash -exit -threads $(THREADS) signoff/checks/clock_arrivals.tcl > $$log 2>&1 \
+	      || { tail -5 $$log; exit 1; }; \
+	    grep -h '^CLOCK ARRIVALS' $$log; \
+	  done; \
+	done
+	python3 signoff/checks/clock_compare.py --level acc_top $(foreach corner,$(CLOCK_CORNERS),--corner $(corner)) \
+	  --base $(CHECK_DIR)/acc_top.CORNER.clock_arrivals.tsv --revision $(CHECK_DIR)/acc_top_eco.CORNER.clock_arrivals.tsv \
+	  --limit 10
