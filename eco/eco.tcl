@@ -217,6 +217,9 @@ foreach name $axi_ports {
             error "input $name has no port buffer of its own"
         }
         set buffer [[lindex $loads 0] getInst]
+
+        # The input's buffer now drives a long wire, so it takes the drive of the port's own driver.
+        $buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
         set nets [list [[$buffer findITerm Y] getNet]]
         while {[llength $nets]} {
             set next {}
@@ -490,10 +493,12 @@ global_route -end_incremental
 detailed_route -output_drc [file join $out_dir 6_final.drc.rpt]
 
 # ROUTED REPAIR
-# Rounds of repair on extracted wires, each routed and extracted again, kept only if they gain.
+# Rounds of repair on extracted wires, each routed and extracted again, kept only if they gain. The repeaters
+# above keep the new wires within their limits, and the routed repair of limits is left out, because it also
+# buffered the base's own nets over the slices: a repeater on the reload gather cost it 57 ps.
 extract_parasitics -for_timing -ext_model_file $rules
 repair_routed_timing -rounds [setting ECO_ROUNDS 4] -hold_margin 3 -extract_args [list -ext_model_file $rules] \
-    -repair_args {-skip_cell_moves -skip_last_gasp -skip_remap} -design_args {-slew_margin 10}
+    -repair_args {-skip_cell_moves -skip_last_gasp -skip_remap} -skip_design
 
 filler_placement $filler_masters
 global_connect
