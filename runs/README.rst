@@ -146,6 +146,16 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 22,455
      - `top_clock`_
+   * - E1 (revision with AXI4 on the east edge on T15, commit 9eb61b6)
+     - acc_top
+     - final (fill, GDS), revision script
+     - -223.1
+     - -188,490
+     - +2.9
+     - not recorded
+     - 0
+     - 22,675
+     - `top_eco`_
    * - T15h (trial, not committed)
      - acc_top
      - detailed route, routed ECO, from T15's tree
@@ -164,3 +174,4 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
 .. _top_route: top_route.rst
 .. _top_freeze: top_freeze.rst
 .. _top_clock: top_clock.rst
+.. _top_eco: top_eco.rst

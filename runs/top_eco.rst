@@ -1,0 +1,116 @@
+Revision with AXI4 on the east edge: run E1 on T15
+==================================================
+
+Run E1 is the revision script ``eco/eco.tcl`` of commit ``9eb61b6`` on the final top of run T15, built by ``make eco`` with the revision's constraints (NPU streams 390 ps, AXI4 355 ps, register port 2.0 ns of ``reg_clk``). The revision routes with no router violation, changes 3.05% of the top's cells and none of the slice's, moves no clock cell, and its netlist is proved equal to the unchanged RTL. It misses setup at the slow corner by 223 ps on the AXI4 handshake outputs and by up to 107 ps on the NPU stream ports, which the base already misses by that much under the revision's budgets.
+
+What the script does
+--------------------
+
+* The 632 AXI4 pins move to the east edge beside the north band, from 2 um above the slice row to 2 um below the north-east corner, on M4 and M6 in turn. The 120 address, response and handshake pins take the top of the edge nearest the engines' port registers, and the 512 data pins follow. Each group keeps the heights of its port logic in order, so that the wires run east without crossing.
+* Each port buffer moves to its new pin, and the input buffers take BUFx4. The 1,038 repeaters that served the old pins on the north edge come out (874 by the resizer, 164 that fed a port buffer by the script).
+* Each changed net gets a BUFx12f repeater every 150 um on the way between its logic and its pin (1,114 in all), and these nets are routed on M5 to M7. A weak inverter or buffer that drives an output's chain takes the x4 size.
+* On NPU port paths whose hold slack at the fast corner covers them, 356 hold cells come out. Only the 304 endpoints that close that way are taken.
+* New and changed cells are legalized with every other cell locked. The router lays the changed nets, and routed repair rounds keep a round only if it gains. Clock cells, slices and SRAMs are dont_touch throughout, and the rounds leave cell moves, rebuilt logic and the repair of limits out.
+
+A first version left the limits to the routed repair with a margin of 10%. That also buffered the base's own nets over the slices, and a repeater on the reload gather took its slack from -39.7 to -96.4 ps. The routed repair of limits is now left out, and the BUFx4 input buffers keep the new wires within their limits.
+
+Results
+-------
+
+Timing is the flow's, with the router's extraction, the 5% derates and the revision's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T15 base, revision's budgets
+     - E1
+   * - setup at SS, worst and total
+     - -106.6 ps, -204.8 ns
+     - -223.1 ps, -188.5 ns
+   * - setup at SS, failing endpoints
+     - 3,671
+     - 3,540
+   * - setup at FF
+     - +59.6 ps
+     - -50.0 ps, 10 endpoints (AXI4 handshake)
+   * - hold at FF (both modes)
+     - +3.4 ps
+     - +2.9 ps
+   * - shift mode setup and hold
+     - met
+     - met
+   * - router violations
+     - 0
+     - 0
+   * - cells added, removed, resized, moved (``make check-revision``)
+     - 
+     - 1,554, 1,394, 530, 363 of 126,094: 3.05% (limit 6%); slice 0% (limit 3%)
+   * - clock cells changed
+     - 
+     - none of 2,884
+   * - equivalence with the RTL (``make eq-acc_top_eco``)
+     - equivalent
+     - equivalent
+   * - run time of the script, GDS
+     - 
+     - 3.6 min at 4 threads, peak 8.5 GB; 1.3 min
+
+Failing endpoints of E1 at SS by port group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Endpoints
+     - Worst (ps)
+   * - ``axi_rready``, ``axi_bready``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``
+     - 5
+     - -223.1
+   * - from ``axi_wready`` (the write-data clock gate and its counters)
+     - 20
+     - -211.0
+   * - from ``axi_awready``, ``axi_rvalid``, ``axi_arready``
+     - 3
+     - -151.4
+   * - ``axi_araddr``, ``axi_awaddr``, ``axi_arlen``, ``axi_awlen``
+     - 96
+     - -146.2
+   * - ``axi_wdata``, ``axi_wlast``
+     - 142
+     - -78.4
+   * - ``axi_arid``, ``axi_awid``, from ``axi_rdata`` and ``axi_rid``
+     - 23
+     - -76.9
+   * - NPU stream outputs
+     - 971
+     - -106.5
+   * - from NPU stream inputs
+     - 2,054
+     - -102.9
+   * - the base's own paths (reload gather, write engine, spill broadcast)
+     - 226
+     - -39.7
+
+Causes
+------
+
+* The AXI4 port registers of T15 stand along the north edge from x 515 to 990 um, under the base's north pins, and the address and response registers beside the table SRAMs, some 450 to 510 um from the east edge. At SS their clock arrives 75 to 90 ps after the mean that the budgets count from. On ``axi_araddr[39]`` the path has 306 ps. The register and the inverter behind it take 207 ps, three BUFx12f repeaters over about 470 um take 166 ps (35 ps per 100 um), and the port buffer takes 61 ps, so the path misses by 129 ps. The wire and the port buffer alone leave about 80 ps for the register and its inverter, and moving the registers would move clock sinks, which the revision forbids. The plan put the AXI4 port registers in the north-east corner, within reach of both edges, but T15's placement spread them under the north pins.
+* The five AXI4 valid and ready outputs come from the AXI block's reset synchroniser through a gate, and ``axi_wready`` enables the clock gate of the write-data register, which is clocked about 180 ps ahead of its registers. Both miss by about 100 ps on the base already, and the east pins add the wire.
+* Under the revision's budgets the base's NPU port paths miss by up to 107 ps (3,142 endpoints). Their registers carry hold cells, and where the fast corner's hold slack covers them the script takes them out, but the routed hold repair lays 440 again. 117 endpoints close.
+
+Budgets that bind
+-----------------
+
+The revision's sign-off configuration ``signoff/acc_top_eco.toml`` sets its own port targets. Its functional constraints are a variable, so that a run with the base's constraints shows whether the targets bind:
+
+::
+
+    signoff run signoff/acc_top_eco.toml --only sdc -D func_sdc=constraints/acc_top.func.sdc --out build/so-eco-sdc-old
+
+What was not run
+----------------
+
+* The revision's whole sign-off run, and its ``slack`` and ``clocks`` checks (about 50 minutes and 15 GB at the top), were not run.
+* DRC and LVS by the decks, the gate-level bench, power and IR drop of the revision were not run.
+* The revision is not in ``make signoff`` yet.
