@@ -296,10 +296,11 @@ puts "nets to route anew: $rewired"
 
 # REPEATERS
 # Each changed net is buffered afresh along the way between its logic and its pin, with a strong repeater every
-# 150 um, and routed on M5 to M7, whose wires are the fastest. Repeaters go in from the far end of the chain,
-# each in front of the last. A weak inverter or buffer that drives an output's chain takes the x4 size.
+# 120 um. Repeaters go in from the far end of the chain, each in front of the last. A weak inverter or buffer that
+# drives an output's chain takes the x4 size. The nets are routed on M4 and M5 and keep off M6 and M7, where the
+# clock tree runs: on M5 to M7 their coupling moved clock arrivals in the north-east corner by up to 13.4 ps.
 set repeater_cell [setting ECO_REPEATER BUFx12f_ASAP7_75t_SL]
-set spacing [setting ECO_REPEATER_SPACING 150.0]
+set spacing [setting ECO_REPEATER_SPACING 120.0]
 
 proc escaped {name} {
     string map {[ \\[ ] \\]} $name
@@ -380,7 +381,7 @@ foreach name $repeaters {
         }
     }
 }
-set_net_routing -layers M5-M7 [get_nets [lmap net [dict keys $fast_nets] { escaped $net }]]
+set_net_routing -layers M4-M5 [get_nets [lmap net [dict keys $fast_nets] { escaped $net }]]
 
 # REPAIR
 # The repairs run on the routed wires. Cell moves, rebuilt logic and the last steps of setup repair would touch
