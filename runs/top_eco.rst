@@ -1,18 +1,25 @@
 Revision with AXI4 on the east edge: run E1 on T15
 ==================================================
 
-Run E1 is the revision script ``eco/eco.tcl`` of commit ``9eb61b6`` on the final top of run T15, built by ``make eco`` with the revision's constraints (NPU streams 390 ps, AXI4 355 ps, register port 2.0 ns of ``reg_clk``). The revision routes with no router violation, changes 3.05% of the top's cells and none of the slice's, moves no clock cell, and its netlist is proved equal to the unchanged RTL. It misses setup at the slow corner by 223 ps on the AXI4 handshake outputs and by up to 107 ps on the NPU stream ports, which the base already misses by that much under the revision's budgets.
+Run E1 is the revision script ``eco/eco.tcl`` of commit ``1393a41`` on the final top of run T15, built by ``make eco`` with the revision's constraints (NPU streams 390 ps, AXI4 355 ps, register port 2.0 ns of ``reg_clk``). The revision routes with no router violation, changes 3.24% of the top's cells and none of the slice's, moves no clock cell and no clock arrival by more than 1.6 ps, and its netlist is proved equal to the unchanged RTL. It misses setup at the slow corner by 232 ps on the AXI4 handshake outputs and by up to 107 ps on the NPU stream ports, which the base already misses by that much under the revision's budgets.
 
 What the script does
 --------------------
 
 * The 632 AXI4 pins move to the east edge beside the north band, from 2 um above the slice row to 2 um below the north-east corner, on M4 and M6 in turn. The 120 address, response and handshake pins take the top of the edge nearest the engines' port registers, and the 512 data pins follow. Each group keeps the heights of its port logic in order, so that the wires run east without crossing.
 * Each port buffer moves to its new pin, and the input buffers take BUFx4. The 1,038 repeaters that served the old pins on the north edge come out (874 by the resizer, 164 that fed a port buffer by the script).
-* Each changed net gets a BUFx12f repeater every 150 um on the way between its logic and its pin (1,114 in all), and these nets are routed on M5 to M7. A weak inverter or buffer that drives an output's chain takes the x4 size.
+* Each changed net gets a BUFx12f repeater every 120 um on the way between its logic and its pin (1,438 in all), and these nets are routed on M4 and M5. A weak inverter or buffer that drives an output's chain takes the x4 size.
 * On NPU port paths whose hold slack at the fast corner covers them, 356 hold cells come out. Only the 304 endpoints that close that way are taken.
 * New and changed cells are legalized with every other cell locked. The router lays the changed nets, and routed repair rounds keep a round only if it gains. Clock cells, slices and SRAMs are dont_touch throughout, and the rounds leave cell moves, rebuilt logic and the repair of limits out.
 
-A first version left the limits to the routed repair with a margin of 10%. That also buffered the base's own nets over the slices, and a repeater on the reload gather took its slack from -39.7 to -96.4 ps. The routed repair of limits is now left out, and the BUFx4 input buffers keep the new wires within their limits.
+Two trials came before. The first left the limits to the routed repair with a margin of 10%. That also buffered the base's own nets over the slices, and a repeater on the reload gather took its slack from -39.7 to -96.4 ps, so the routed repair of limits is now left out, and the BUFx4 input buffers keep the new wires within their limits. The second (commit ``9eb61b6``) routed the AXI4 nets on M5 to M7 with a repeater every 150 um, which gained 9 ps on the worst AXI4 path but failed the clock comparison: the new wires ran beside the clock tree's M6 and M7 wires in the north-east corner and added up to 6 fF to its nets there.
+
+::
+
+    CLOCK COMPARE acc_top slow: 148011 clock pins, worst change +13.40 ps (late arrival at u_reload_side.u_read_router.pin_data[210]$_DFF_P_/CLK), 183 arrivals over 10 ps
+    CLOCK COMPARE FAIL acc_top
+
+With the AXI4 nets on M4 and M5 the same clock nets are within 0.2 fF of the base, except a leaf net with 1.0 fF more.
 
 Results
 -------
@@ -27,16 +34,16 @@ Timing is the flow's, with the router's extraction, the 5% derates and the revis
      - E1
    * - setup at SS, worst and total
      - -106.6 ps, -204.8 ns
-     - -223.1 ps, -188.5 ns
+     - -232.5 ps, -190.8 ns
    * - setup at SS, failing endpoints
      - 3,671
-     - 3,540
+     - 3,544
    * - setup at FF
      - +59.6 ps
-     - -50.0 ps, 10 endpoints (AXI4 handshake)
+     - -57.9 ps, 13 endpoints (AXI4 handshake)
    * - hold at FF (both modes)
      - +3.4 ps
-     - +2.9 ps
+     - +3.4 ps
    * - shift mode setup and hold
      - met
      - met
@@ -45,16 +52,19 @@ Timing is the flow's, with the router's extraction, the 5% derates and the revis
      - 0
    * - cells added, removed, resized, moved (``make check-revision``)
      - 
-     - 1,554, 1,394, 530, 363 of 126,094: 3.05% (limit 6%); slice 0% (limit 3%)
+     - 1,802, 1,394, 524, 363 of 126,094: 3.24% (limit 6%); slice 0% (limit 3%)
    * - clock cells changed
      - 
      - none of 2,884
+   * - clock arrivals against the base (``make check-revision``)
+     - 
+     - at most 1.6 ps at SS and 0.8 ps at FF over 148,011 clock pins (limit 10 ps)
    * - equivalence with the RTL (``make eq-acc_top_eco``)
      - equivalent
      - equivalent
    * - run time of the script, GDS
      - 
-     - 3.6 min at 4 threads, peak 8.5 GB; 1.3 min
+     - 5.7 min at 4 threads, peak 9.4 GB; 1.4 min
 
 Failing endpoints of E1 at SS by port group:
 
@@ -64,27 +74,27 @@ Failing endpoints of E1 at SS by port group:
    * - Ports
      - Endpoints
      - Worst (ps)
-   * - ``axi_rready``, ``axi_bready``, ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``
+   * - ``axi_bready``, ``axi_wvalid``, ``axi_rready``, ``axi_awvalid``, ``axi_arvalid``
      - 5
-     - -223.1
+     - -232.5
    * - from ``axi_wready`` (the write-data clock gate and its counters)
      - 20
-     - -211.0
-   * - from ``axi_awready``, ``axi_rvalid``, ``axi_arready``
+     - -219.9
+   * - from ``axi_rvalid``, ``axi_awready``, ``axi_arready``
      - 3
-     - -151.4
-   * - ``axi_araddr``, ``axi_awaddr``, ``axi_arlen``, ``axi_awlen``
-     - 96
-     - -146.2
+     - -165.0
+   * - ``axi_araddr``, ``axi_awaddr``, ``axi_arlen``, ``axi_awlen``, ``axi_arid``, ``axi_awid``
+     - 100
+     - -221.9
    * - ``axi_wdata``, ``axi_wlast``
-     - 142
-     - -78.4
-   * - ``axi_arid``, ``axi_awid``, from ``axi_rdata`` and ``axi_rid``
-     - 23
-     - -76.9
+     - 151
+     - -85.8
+   * - from ``axi_rdata``, ``axi_rid``, ``axi_rresp``
+     - 14
+     - -21.8
    * - NPU stream outputs
      - 971
-     - -106.5
+     - -106.6
    * - from NPU stream inputs
      - 2,054
      - -102.9
@@ -95,9 +105,17 @@ Failing endpoints of E1 at SS by port group:
 Causes
 ------
 
-* The AXI4 port registers of T15 stand along the north edge from x 515 to 990 um, under the base's north pins, and the address and response registers beside the table SRAMs, some 450 to 510 um from the east edge. At SS their clock arrives 75 to 90 ps after the mean that the budgets count from. On ``axi_araddr[39]`` the path has 306 ps. The register and the inverter behind it take 207 ps, three BUFx12f repeaters over about 470 um take 166 ps (35 ps per 100 um), and the port buffer takes 61 ps, so the path misses by 129 ps. The wire and the port buffer alone leave about 80 ps for the register and its inverter, and moving the registers would move clock sinks, which the revision forbids. The plan put the AXI4 port registers in the north-east corner, within reach of both edges, but T15's placement spread them under the north pins.
+* The AXI4 port registers of T15 stand along the north edge from x 515 to 990 um, under the base's north pins, and the address and response registers beside the table SRAMs, some 450 to 510 um from the east edge. At SS their clock arrives 75 to 90 ps after the mean that the budgets count from. On ``axi_araddr[39]`` the path has 306 ps. The register and the inverter behind it take 191 ps, four BUFx12f repeaters over about 470 um on M4 and M5 take 199 ps (42 ps per 100 um), and the port buffer takes 57 ps, so the path misses by 141 ps. The wire and the port buffer alone leave about 50 ps for the register and its inverter, and moving the registers would move clock sinks, which the revision forbids. The plan put the AXI4 port registers in the north-east corner, within reach of both edges, but T15's placement spread them under the north pins.
 * The five AXI4 valid and ready outputs come from the AXI block's reset synchroniser through a gate, and ``axi_wready`` enables the clock gate of the write-data register, which is clocked about 180 ps ahead of its registers. Both miss by about 100 ps on the base already, and the east pins add the wire.
-* Under the revision's budgets the base's NPU port paths miss by up to 107 ps (3,142 endpoints). Their registers carry hold cells, and where the fast corner's hold slack covers them the script takes them out, but the routed hold repair lays 440 again. 117 endpoints close.
+* Under the revision's budgets the base's NPU port paths miss by up to 107 ps (3,142 endpoints). Their registers carry hold cells, and where the fast corner's hold slack covers them the script takes them out, but the routed hold repair lays hold cells again (364 in its first round). 117 endpoints close.
+
+Checks of the revision
+----------------------
+
+``make check-revision`` runs both of the revision's own checks. Each was seen to fail on a bad input:
+
+* The disturbance check failed on the base against a copy with every twelfth cell moved by one site (8.33% over 6%), on a copy with ``u_slice1`` moved (a fixed cell), and on a DEF cut short (no END DESIGN).
+* The clock comparison failed on the trial of commit ``9eb61b6`` above, and on a copy of the base's table with every thousandth arrival 12.5 ps later (148 arrivals over 10 ps), and it fails on a missing corner's table.
 
 Budgets that bind
 -----------------
