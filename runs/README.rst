@@ -146,15 +146,15 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 22,455
      - `top_clock`_
-   * - E1 (revision with AXI4 on the east edge on T15, commit 9eb61b6)
+   * - E1 (revision with AXI4 on the east edge on T15, commit 1393a41)
      - acc_top
      - final (fill, GDS), revision script
-     - -223.1
-     - -188,490
-     - +2.9
+     - -232.5
+     - -190,763
+     - +3.4
      - not recorded
      - 0
-     - 22,675
+     - 22,751
      - `top_eco`_
    * - T15h (trial, not committed)
      - acc_top
