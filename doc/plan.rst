@@ -169,3 +169,8 @@ Revision with AXI4 on the east edge
 -----------------------------------
 
 The frozen base keeps its RTL and scripts. The revision script moves the AXI4 pins to the east edge on the routed base, rebuffers only the moved pins' nets, routes them incrementally and touches no clock cell. At most 6% of the top's cells and 3% of a slice's may be added or moved, and every clock endpoint stays within 10 ps of its base arrival. The revision's netlist is proved equivalent to the unchanged RTL.
+
+* The AXI4 pins take the east edge beside the north band, on M4 and M6. Address, response and handshake pins stand nearest the north-east corner, and the data pins below them, each group in the order of its port registers' heights.
+* Each port buffer moves to its pin, the repeaters that served the north pins come out, and each changed net gets a BUFx12f every 120 um. These nets keep to M4 and M5, off the clock tree's M6 and M7, because wires beside the tree add to its load.
+* The revision's constraints differ from the base's in the port budgets alone. Its sign-off configuration holds the same locked limits, its own port targets and a frozen table against the base's final layout.
+* The revision needs no change of RTL or tests, so it applies no patch.
