@@ -14,6 +14,10 @@ proc microns {value} {
     expr {$value / double($::dbu)}
 }
 
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc is_buffer {inst} {
     regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
@@ -165,7 +169,7 @@ set from_north [concat \
 place_edge_pins [lreverse $from_north] right $edge_begin $edge_end {M4 M6}
 
 # PORT BUFFERS
-# Every port keeps its own buffer, which moves to the new pin. The repeaters between that buffer and the port's
+# Every port keeps a buffer of its own, which moves to the new pin. The repeaters between that buffer and the port's
 # logic served the old pin on the north edge and are taken out, so that the repair buffers the new wires afresh.
 set buffer_x [expr {[microns [$die xMax]] - 4.0}]
 set moved {}
@@ -177,16 +181,17 @@ foreach name $axi_ports {
     set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
     set location [list [expr {round($buffer_x * $dbu)}] [expr {round([snap $pin_y $row_height] * $dbu)}]]
 
+    # A port without a buffer of its own gets one.
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [escaped [$net getName]]] \
+            -buffer_name port_buffer -net_name port_net
+        set net [$bterm getNet]
+        puts "buffer on port $name"
+    }
+
     if {[$bterm getIoType] eq "OUTPUT"} {
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
-                set buffer [$iterm getInst]
-            }
-        }
-        if {$buffer eq ""} {
-            error "output $name has no port buffer"
-        }
+        set buffer [[lindex [$net getITerms] 0] getInst]
         set chain_net NULL
         foreach iterm [$buffer getITerms] {
             if {[$iterm isInputSignal]} {
@@ -212,11 +217,7 @@ foreach name $axi_ports {
             }
         }
     } else {
-        set loads [$net getITerms]
-        if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
-            error "input $name has no port buffer of its own"
-        }
-        set buffer [[lindex $loads 0] getInst]
+        set buffer [[lindex [$net getITerms] 0] getInst]
 
         # The input's buffer now drives a long wire, so it takes the drive of the port's own driver.
         $buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -301,10 +302,6 @@ puts "nets to route anew: $rewired"
 # clock tree runs: on M5 to M7 their coupling moved clock arrivals in the north-east corner by up to 13.4 ps.
 set repeater_cell [setting ECO_REPEATER BUFx12f_ASAP7_75t_SL]
 set spacing [setting ECO_REPEATER_SPACING 120.0]
-
-proc escaped {name} {
-    string map {[ \\[ ] \\]} $name
-}
 
 proc location {inst} {
     lassign [$inst getLocation] x y
