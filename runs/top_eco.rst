@@ -56,6 +56,9 @@ Timing is the flow's, with the router's extraction, the 5% derates and the revis
    * - clock cells changed
      - 
      - none of 2,884
+   * - sign-off's frozen check against the base (ports, logic, clock tree, outline)
+     - 
+     - pass, 4 of 4 items; cells added 1,802, removed 1,394, resized 524, moved 673 (resized ones too), nets rerouted 5,128
    * - clock arrivals against the base (``make check-revision``)
      - 
      - at most 1.6 ps at SS and 0.8 ps at FF over 148,011 clock pins (limit 10 ps)
@@ -129,6 +132,6 @@ The revision's sign-off configuration ``signoff/acc_top_eco.toml`` sets its own 
 What was not run
 ----------------
 
-* The revision's whole sign-off run, and its ``slack`` and ``clocks`` checks (about 50 minutes and 15 GB at the top), were not run.
+* Of the revision's sign-off run only ``lock`` and ``frozen`` (``--only frozen``, 8 minutes) were run; its ``slack`` and ``clocks`` checks (about 50 minutes and 15 GB at the top) and the rest were not.
 * DRC and LVS by the decks, the gate-level bench, power and IR drop of the revision were not run.
 * The revision is not in ``make signoff`` yet.
