@@ -268,10 +268,10 @@ RTL_LINT = $(sort $(foreach level,$(LEVELS),$(RTL_$(level))))
 rtl-lint:
 	$(lint)
 
-# The full run, every level from synthesis to the sign-off verdict and the project's own checks. The top's run
-# needs the slice's verdict on the same layout.
+# The full run, every level from synthesis to the sign-off verdict and the project's own checks, and the revision
+# with AXI4 on the east edge with its own checks. The top's runs need the slice's verdict on the same layout.
 .DEFAULT_GOAL := signoff
-signoff: signoff-acc_slice signoff-acc_top checks
+signoff: signoff-acc_slice signoff-acc_top signoff-acc_top_eco checks check-revision
 signoff-acc_top: signoff-acc_slice
 
 FORCE:
