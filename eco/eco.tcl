@@ -34,7 +34,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
-    set_dont_touch [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+    set_dont_touch [get_nets [escaped [$net getName]]]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             dict set clock_cells [[$iterm getInst] getName] 1
@@ -170,7 +170,7 @@ place_edge_pins [lreverse $from_north] right $edge_begin $edge_end {M4 M6}
 
 # PORT BUFFERS
 # Every port keeps a buffer of its own, which moves to the new pin. The repeaters between that buffer and the port's
-# logic served the old pin on the north edge and are taken out, so that the repair buffers the new wires afresh.
+# logic served the old pin on the north edge and are taken out, so that the new wires are buffered afresh below.
 set buffer_x [expr {[microns [$die xMax]] - 4.0}]
 set moved {}
 set stale {}
@@ -392,8 +392,8 @@ set_opt_config -area_per_period [setting AREA_PER_PERIOD 20]
 # that the base laid in against the fast corner. Where an endpoint's hold slack at the fast corner, in either
 # mode, covers their delay there, hold cells on its path are taken out, the slowest first, until its setup miss
 # at the slow corner is made up. Only endpoints that close so are taken, those that need the fewest cells first,
-# up to NPU_HOLD_CELLS cells. A hold cell's delay at the fast corner is taken as 0.65 of its delay at the slow
-# one, and the routed hold repair below mends what that misjudges.
+# up to NPU_HOLD_CELLS cells. On T15's NPU paths a hold cell's delay at the fast corner was 0.33 to 0.41 of its
+# delay at the slow one (62 cells), so 0.45 is taken, and the routed hold repair below mends what that misjudges.
 proc endpoint_slacks {side scenes} {
     set slacks {}
     foreach scene $scenes {
@@ -442,7 +442,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group
     set gained 0.0
     foreach entry [lsort -real -decreasing -index 1 $cells] {
         lassign $entry name delay
-        if {$gained >= $miss || 0.65 * ($gained + $delay) > $room} {
+        if {$gained >= $miss || 0.45 * ($gained + $delay) > $room} {
             continue
         }
         lappend chosen $name
@@ -456,7 +456,7 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group
 set hold_cells {}
 foreach plan [lsort -integer -index 0 $plans] {
     lassign $plan count miss chosen
-    if {[dict size $hold_cells] + $count > [setting NPU_HOLD_CELLS 2500]} {
+    if {[dict size $hold_cells] + $count > [setting NPU_HOLD_CELLS 2800]} {
         break
     }
     foreach name $chosen {
