@@ -1,7 +1,7 @@
 Revision with AXI4 on the east edge: run E1 on T15
 ==================================================
 
-Run E1 is the revision script ``eco/eco.tcl`` of commit ``1393a41`` on the final top of run T15, built by ``make eco`` with the revision's constraints (NPU streams 390 ps, AXI4 355 ps, register port 2.0 ns of ``reg_clk``). The revision routes with no router violation, changes 3.24% of the top's cells and none of the slice's, moves no clock cell and no clock arrival by more than 1.6 ps, and its netlist is proved equal to the unchanged RTL. It misses setup at the slow corner by 232 ps on the AXI4 handshake outputs and by up to 107 ps on the NPU stream ports, which the base already misses by that much under the revision's budgets.
+Run E1 is the revision script ``eco/eco.tcl`` of commit ``9f66518`` on the final top of run T15, built by ``make eco`` with the revision's constraints (NPU streams 390 ps, AXI4 355 ps, register port 2.0 ns of ``reg_clk``). The revision routes with no router violation, changes 4.20% of the top's cells and none of the slice's, moves no clock cell and no clock arrival by more than 1.6 ps, and its netlist is proved equal to the unchanged RTL. It misses setup at the slow corner by 229 ps on the AXI4 handshake outputs, and by up to 107 ps on 2,354 NPU stream port paths, which the base already misses by that much under the revision's budgets (3,142 paths).
 
 What the script does
 --------------------
@@ -9,10 +9,10 @@ What the script does
 * The 632 AXI4 pins move to the east edge beside the north band, from 2 um above the slice row to 2 um below the north-east corner, on M4 and M6 in turn. The 120 address, response and handshake pins take the top of the edge nearest the engines' port registers, and the 512 data pins follow. Each group keeps the heights of its port logic in order, so that the wires run east without crossing.
 * Each port buffer moves to its new pin, and the input buffers take BUFx4. The 1,038 repeaters that served the old pins on the north edge come out (874 by the resizer, 164 that fed a port buffer by the script).
 * Each changed net gets a BUFx12f repeater every 120 um on the way between its logic and its pin (1,438 in all), and these nets are routed on M4 and M5. A weak inverter or buffer that drives an output's chain takes the x4 size.
-* On NPU port paths whose hold slack at the fast corner covers them, 356 hold cells come out. Only the 304 endpoints that close that way are taken.
+* On NPU port paths whose hold slack at the fast corner covers them, 1,511 hold cells come out. Only the 1,318 endpoints that close that way are taken, those that need the fewest cells first. A hold cell's delay at the fast corner was measured at 0.33 to 0.41 of its slow one on these paths, and 0.45 is taken.
 * New and changed cells are legalized with every other cell locked. The router lays the changed nets, and routed repair rounds keep a round only if it gains. Clock cells, slices and SRAMs are dont_touch throughout, and the rounds leave cell moves, rebuilt logic and the repair of limits out.
 
-Two trials came before. The first left the limits to the routed repair with a margin of 10%. That also buffered the base's own nets over the slices, and a repeater on the reload gather took its slack from -39.7 to -96.4 ps, so the routed repair of limits is now left out, and the BUFx4 input buffers keep the new wires within their limits. The second (commit ``9eb61b6``) routed the AXI4 nets on M5 to M7 with a repeater every 150 um, which gained 9 ps on the worst AXI4 path but failed the clock comparison: the new wires ran beside the clock tree's M6 and M7 wires in the north-east corner and added up to 6 fF to its nets there.
+Three trials came before. The first left the limits to the routed repair with a margin of 10%. That also buffered the base's own nets over the slices, and a repeater on the reload gather took its slack from -39.7 to -96.4 ps, so the routed repair of limits is now left out, and the BUFx4 input buffers keep the new wires within their limits. The second (commit ``9eb61b6``) routed the AXI4 nets on M5 to M7 with a repeater every 150 um, which gained 9 ps on the worst AXI4 path but failed the clock comparison: the new wires ran beside the clock tree's M6 and M7 wires in the north-east corner and added up to 6 fF to its nets there.
 
 ::
 
@@ -20,6 +20,8 @@ Two trials came before. The first left the limits to the routed repair with a ma
     CLOCK COMPARE FAIL acc_top
 
 With the AXI4 nets on M4 and M5 the same clock nets are within 0.2 fF of the base, except a leaf net with 1.0 fF more.
+
+A third trial (commit ``1393a41``, AXI4 nets on M4 and M5) took hold cells out only where 0.65 of their slow delay fitted the fast corner's hold slack. That qualified 304 NPU endpoints and closed 117, and left 3,544 endpoints failing at SS with a total of -190.8 ns.
 
 Results
 -------
@@ -34,16 +36,16 @@ Timing is the flow's, with the router's extraction, the 5% derates and the revis
      - E1
    * - setup at SS, worst and total
      - -106.6 ps, -204.8 ns
-     - -232.5 ps, -190.8 ns
+     - -228.6 ps, -131.1 ns
    * - setup at SS, failing endpoints
      - 3,671
-     - 3,544
+     - 2,870
    * - setup at FF
      - +59.6 ps
-     - -57.9 ps, 13 endpoints (AXI4 handshake)
+     - -53.6 ps, 13 endpoints (AXI4 handshake)
    * - hold at FF (both modes)
      - +3.4 ps
-     - +3.4 ps
+     - +1.1 ps
    * - shift mode setup and hold
      - met
      - met
@@ -52,22 +54,22 @@ Timing is the flow's, with the router's extraction, the 5% derates and the revis
      - 0
    * - cells added, removed, resized, moved (``make check-revision``)
      - 
-     - 1,802, 1,394, 524, 363 of 126,094: 3.24% (limit 6%); slice 0% (limit 3%)
+     - 1,872, 2,540, 528, 362 of 126,094: 4.20% (limit 6%); slice 0% (limit 3%)
    * - clock cells changed
      - 
      - none of 2,884
    * - sign-off's frozen check against the base (ports, logic, clock tree, outline)
      - 
-     - pass, 4 of 4 items; cells added 1,802, removed 1,394, resized 524, moved 673 (resized ones too), nets rerouted 5,128
+     - pass, 4 of 4 items; cells added 1,872, removed 2,540, resized 528, moved 673 (resized ones too), nets rerouted 7,438
    * - clock arrivals against the base (``make check-revision``)
      - 
      - at most 1.6 ps at SS and 0.8 ps at FF over 148,011 clock pins (limit 10 ps)
-   * - equivalence with the RTL (``make eq-acc_top_eco``)
+   * - equivalence with the RTL (``make eq-acc_top_eco``; sign-off's ``--only equiv``)
      - equivalent
-     - equivalent
+     - equivalent; pass, 6 of 6 items
    * - run time of the script, GDS
      - 
-     - 5.7 min at 4 threads, peak 9.4 GB; 1.4 min
+     - 4.4 min at 4 threads, peak 8.7 GB; 1.4 min
 
 Failing endpoints of E1 at SS by port group:
 
@@ -77,29 +79,29 @@ Failing endpoints of E1 at SS by port group:
    * - Ports
      - Endpoints
      - Worst (ps)
-   * - ``axi_bready``, ``axi_wvalid``, ``axi_rready``, ``axi_awvalid``, ``axi_arvalid``
+   * - ``axi_rready``, ``axi_bready``, ``axi_wvalid``, ``axi_arvalid``, ``axi_awvalid``
      - 5
-     - -232.5
+     - -228.6
    * - from ``axi_wready`` (the write-data clock gate and its counters)
      - 20
-     - -219.9
-   * - from ``axi_rvalid``, ``axi_awready``, ``axi_arready``
-     - 3
-     - -165.0
+     - -215.2
    * - ``axi_araddr``, ``axi_awaddr``, ``axi_arlen``, ``axi_awlen``, ``axi_arid``, ``axi_awid``
      - 100
-     - -221.9
+     - -195.7
+   * - from ``axi_rvalid``, ``axi_awready``, ``axi_arready``
+     - 3
+     - -163.4
    * - ``axi_wdata``, ``axi_wlast``
      - 151
-     - -85.8
+     - -85.9
    * - from ``axi_rdata``, ``axi_rid``, ``axi_rresp``
-     - 14
+     - 11
      - -21.8
    * - NPU stream outputs
-     - 971
-     - -106.6
+     - 851
+     - -106.5
    * - from NPU stream inputs
-     - 2,054
+     - 1,503
      - -102.9
    * - the base's own paths (reload gather, write engine, spill broadcast)
      - 226
@@ -108,9 +110,9 @@ Failing endpoints of E1 at SS by port group:
 Causes
 ------
 
-* The AXI4 port registers of T15 stand along the north edge from x 515 to 990 um, under the base's north pins, and the address and response registers beside the table SRAMs, some 450 to 510 um from the east edge. At SS their clock arrives 75 to 90 ps after the mean that the budgets count from. On ``axi_araddr[39]`` the path has 306 ps. The register and the inverter behind it take 191 ps, four BUFx12f repeaters over about 470 um on M4 and M5 take 199 ps (42 ps per 100 um), and the port buffer takes 57 ps, so the path misses by 141 ps. The wire and the port buffer alone leave about 50 ps for the register and its inverter, and moving the registers would move clock sinks, which the revision forbids. The plan put the AXI4 port registers in the north-east corner, within reach of both edges, but T15's placement spread them under the north pins.
+* The AXI4 port registers of T15 stand along the north edge from x 515 to 990 um, under the base's north pins, and the address and response registers beside the table SRAMs, some 450 to 510 um from the east edge. At SS their clock arrives 75 to 90 ps after the mean that the budgets count from. On ``axi_araddr[39]`` the path has 306 ps. The register and the inverter behind it take 190 ps, four BUFx12f repeaters over about 470 um on M4 and M5 take 200 ps (42 ps per 100 um), and the port buffer takes 57 ps, so the path misses by 141 ps. The wire and the port buffer alone leave about 50 ps for the register and its inverter, and moving the registers would move clock sinks, which the revision forbids. The plan put the AXI4 port registers in the north-east corner, within reach of both edges, but T15's placement spread them under the north pins.
 * The five AXI4 valid and ready outputs come from the AXI block's reset synchroniser through a gate, and ``axi_wready`` enables the clock gate of the write-data register, which is clocked about 180 ps ahead of its registers. Both miss by about 100 ps on the base already, and the east pins add the wire.
-* Under the revision's budgets the base's NPU port paths miss by up to 107 ps (3,142 endpoints). Their registers carry hold cells, and where the fast corner's hold slack covers them the script takes them out, but the routed hold repair lays hold cells again (364 in its first round). 117 endpoints close.
+* Under the revision's budgets the base's NPU port paths miss by up to 107 ps (3,142 endpoints). Their registers carry hold cells that cost setup at SS, and the port registers stand up to 64 ps after the mean clock arrival. Where the fast corner's hold slack covers them the script takes the hold cells out, and 788 endpoints close. The rest have too little hold slack at the fast corner, or too little delay in hold cells, to close this way without moving clocks.
 
 Checks of the revision
 ----------------------
@@ -132,6 +134,6 @@ The revision's sign-off configuration ``signoff/acc_top_eco.toml`` sets its own 
 What was not run
 ----------------
 
-* Of the revision's sign-off run only ``lock`` and ``frozen`` (``--only frozen``, 8 minutes) were run; its ``slack`` and ``clocks`` checks (about 50 minutes and 15 GB at the top) and the rest were not.
+* Of the revision's sign-off run only ``lock``, ``frozen`` (8 minutes), ``equiv`` (2 minutes) and ``sdc`` (below) were run; its ``slack`` and ``clocks`` checks (about 50 minutes and 15 GB at the top) and the rest were not.
 * DRC and LVS by the decks, the gate-level bench, power and IR drop of the revision were not run.
 * The revision is not in ``make signoff`` yet.
