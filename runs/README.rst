@@ -146,15 +146,15 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 22,455
      - `top_clock`_
-   * - E1 (revision with AXI4 on the east edge on T15, commit 1393a41)
+   * - E1 (revision with AXI4 on the east edge on T15, commit 9f66518)
      - acc_top
      - final (fill, GDS), revision script
-     - -232.5
-     - -190,763
-     - +3.4
+     - -228.6
+     - -131,053
+     - +1.1
      - not recorded
      - 0
-     - 22,751
+     - 22,673
      - `top_eco`_
    * - T15h (trial, not committed)
      - acc_top
