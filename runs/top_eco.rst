@@ -63,7 +63,7 @@ Timing is the flow's, with the router's extraction, the 5% derates and the revis
      - pass, 4 of 4 items; cells added 1,872, removed 2,540, resized 528, moved 673 (resized ones too), nets rerouted 7,438
    * - clock arrivals against the base (``make check-revision``)
      - 
-     - at most 1.6 ps at SS and 0.8 ps at FF over 148,011 clock pins (limit 10 ps)
+     - pass: at most 1.6 ps at SS, 1.1 ps at TT and 0.9 ps at FF over 148,011 clock pins (limit 10 ps)
    * - equivalence with the RTL (``make eq-acc_top_eco``; sign-off's ``--only equiv``)
      - equivalent
      - equivalent; pass, 6 of 6 items
