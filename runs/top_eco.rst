@@ -58,6 +58,9 @@ Timing is the flow's, with the router's extraction, the 5% derates and the revis
    * - clock cells changed
      - 
      - none of 2,884
+   * - outline and power grid (the DEF's DIEAREA and SPECIALNETS)
+     - 
+     - as in the base
    * - sign-off's frozen check against the base (ports, logic, clock tree, outline)
      - 
      - pass, 4 of 4 items; cells added 1,872, removed 2,540, resized 528, moved 673 (resized ones too), nets rerouted 7,438
@@ -119,7 +122,7 @@ Checks of the revision
 
 ``make check-revision`` runs both of the revision's own checks. Each was seen to fail on a bad input:
 
-* The disturbance check failed on the base against a copy with every twelfth cell moved by one site (8.33% over 6%), on a copy with ``u_slice1`` moved (a fixed cell), and on a DEF cut short (no END DESIGN).
+* The disturbance check failed on the base against a copy with every twelfth cell moved by one site (8.33% over 6%), on a copy with ``u_slice1`` moved (a fixed cell), on a DEF cut short (no END DESIGN), and on a copy with one power strap moved by 1 nm.
 * The clock comparison failed on the trial of commit ``9eb61b6`` above, and on a copy of the base's table with every thousandth arrival 12.5 ps later (148 arrivals over 10 ps), and it fails on a missing corner's table.
 
 Budgets that bind

@@ -91,7 +91,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_rules,$(level))))
 
 # REVISION WITH AXI4 ON THE EAST EDGE
-# Cells added, removed, resized or moved at each level against the base, with the slices and SRAMs fixed. The
+# Cells added, removed, resized or moved at each level against the base, with the slices and SRAMs fixed and the
+# outline and power grid as in the base. The
 # revision takes the base's slices as they are, so the slice's own layout is compared with the one it uses.
 REVISION_SLICE_DEF := $(BUILD)/acc_slice/6_final.def
 
@@ -101,10 +102,10 @@ check-revision: check-disturbance-acc_top_eco check-clock-compare-acc_top_eco
 check-disturbance-acc_top_eco: $(BUILD)/acc_top_eco/6_final.done
 	@mkdir -p $(CHECK_DIR)
 	python3 signoff/checks/disturbance.py --level acc_top --base $(BUILD)/acc_top/6_final.def \
-	  --revision $(BUILD)/acc_top_eco/6_final.def --limit 6 --fixed acc_slice 'fakeram7_*' \
+	  --revision $(BUILD)/acc_top_eco/6_final.def --limit 6 --fixed acc_slice 'fakeram7_*' --same DIEAREA SPECIALNETS \
 	  --list $(CHECK_DIR)/acc_top_eco.disturbance.tsv
 	python3 signoff/checks/disturbance.py --level acc_slice --base $(BUILD)/acc_slice/6_final.def \
-	  --revision $(REVISION_SLICE_DEF) --limit 3 --fixed 'fakeram7_*'
+	  --revision $(REVISION_SLICE_DEF) --limit 3 --fixed 'fakeram7_*' --same DIEAREA SPECIALNETS
 
 # Every flop and SRAM clock pin's arrival, flat with the slices, at every corner, within 10 ps of the base. Each
 # layout and corner is read in a session of its own.

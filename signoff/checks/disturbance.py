@@ -1,11 +1,15 @@
 import argparse
 import fnmatch
+import hashlib
 import re
 import sys
 from pathlib import Path
 
 # Fillers, decaps and taps are laid again around every change and carry no logic, so they are not counted.
 UNCOUNTED = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
+
+# Sections that span lines up to their END statement
+BLOCKS = {"SPECIALNETS", "NETS", "COMPONENTS", "PINS", "BLOCKAGES", "VIAS", "ROWS"}
 
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)")
 
@@ -58,6 +62,25 @@ def read_components(path):
     return design, cells
 
 
+def section_digest(path, keyword):
+    """Digest of a DEF section's text: one statement such as DIEAREA, or a block up to END KEYWORD."""
+    digest = hashlib.sha256()
+    found = False
+    with open(path) as text:
+        for line in text:
+            if not found and not line.startswith(keyword + " "):
+                continue
+            found = True
+            digest.update(line.encode())
+            if keyword in BLOCKS and line.startswith("END " + keyword):
+                return digest.hexdigest()
+            if keyword not in BLOCKS and line.rstrip().endswith(";"):
+                return digest.hexdigest()
+    if found:
+        raise ValueError(f"{path}: the {keyword} section has no end")
+    raise ValueError(f"{path}: no {keyword} section")
+
+
 def counted(cells):
     return {name: cell for name, cell in cells.items() if not UNCOUNTED.match(cell[0])}
 
@@ -69,6 +92,7 @@ def main():
     parser.add_argument("--revision", required=True, type=Path, help="DEF of the revision")
     parser.add_argument("--limit", required=True, type=float, help="largest share of the base's cells, in percent")
     parser.add_argument("--fixed", nargs="*", default=[], help="masters whose cells must not change at all")
+    parser.add_argument("--same", nargs="*", default=[], help="DEF sections that must be equal, such as DIEAREA")
     parser.add_argument("--list", type=Path, help="file for the changed cells, one a line")
     arguments = parser.parse_args()
 
@@ -81,6 +105,17 @@ def main():
     if base_design != revision_design:
         print(f"DISTURBANCE FAIL {arguments.level}: the base is {base_design} and the revision {revision_design}")
         return 1
+
+    for keyword in arguments.same:
+        try:
+            equal = section_digest(arguments.base, keyword) == section_digest(arguments.revision, keyword)
+        except (OSError, ValueError) as error:
+            print(f"DISTURBANCE FAIL {arguments.level}: {error}")
+            return 1
+        print(f"DISTURBANCE {arguments.level}: {keyword} {'as in the base' if equal else 'differs from the base'}")
+        if not equal:
+            print(f"DISTURBANCE FAIL {arguments.level}: the revision's {keyword} differs from the base's")
+            return 1
 
     base = counted(base)
     revision = counted(revision)
