@@ -92,8 +92,8 @@ $(foreach level,$(LEVELS),$(eval $(call floorplan_rules,$(level))))
 
 # REVISION WITH AXI4 ON THE EAST EDGE
 # Cells added, removed, resized or moved at each level against the base, with the slices and SRAMs fixed and the
-# outline and power grid as in the base. The
-# revision takes the base's slices as they are, so the slice's own layout is compared with the one it uses.
+# outline and power grid as in the base. The revision takes the base's slices as they are, so the slice's own
+# layout is compared with the one it uses.
 REVISION_SLICE_DEF := $(BUILD)/acc_slice/6_final.def
 
 .PHONY: check-revision check-disturbance-acc_top_eco check-clock-compare-acc_top_eco
