@@ -390,10 +390,11 @@ set_opt_config -area_per_period [setting AREA_PER_PERIOD 20]
 # NPU PORT PATHS
 # The NPU budgets of the revision take 70 ps from every NPU port path, and many of these paths carry hold cells
 # that the base laid in against the fast corner. Where an endpoint's hold slack at the fast corner, in either
-# mode, covers their delay there, hold cells on its path are taken out, the slowest first, until its setup miss
-# at the slow corner is made up. Only endpoints that close so are taken, those that need the fewest cells first,
-# up to NPU_HOLD_CELLS cells. On T15's NPU paths a hold cell's delay at the fast corner was 0.33 to 0.41 of its
-# delay at the slow one (62 cells), so 0.45 is taken, and the routed hold repair below mends what that misjudges.
+# mode, covers their delay there, hold cells on its path are taken out, the slowest first, or else made smaller,
+# until its setup miss at the slow corner is made up. Only endpoints that close so are taken, those that need the
+# fewest cells first, up to NPU_HOLD_CELLS cells. On T15's NPU paths a hold cell's delay at the fast corner was
+# 0.33 to 0.41 of its delay at the slow one (62 cells), so 0.45 is taken, and the routed hold repair below mends
+# what that misjudges.
 proc endpoint_slacks {side scenes} {
     set slacks {}
     foreach scene $scenes {
@@ -432,21 +433,32 @@ foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group
             set inst [$block findInst [get_full_name $cell]]
             if {[regexp {^HB} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
                 && [llength [[[$inst findITerm Y] getNet] getITerms]] == 2} {
-                lappend cells [list [get_full_name $cell] [expr {$arrival - [lindex $previous 1]}]]
+                lappend cells [list [get_full_name $cell] [expr {$arrival - [lindex $previous 1]}] \
+                    [[$inst getMaster] getName]]
             }
         }
         set previous [list [expr {[llength $cell] ? [get_full_name $cell] : ""}] $arrival]
     }
 
+    # A hold cell that cannot go for hold takes the smallest size, which keeps up to 42 ps at the slow corner.
     set chosen {}
     set gained 0.0
     foreach entry [lsort -real -decreasing -index 1 $cells] {
-        lassign $entry name delay
-        if {$gained >= $miss || 0.45 * ($gained + $delay) > $room} {
+        lassign $entry name delay master
+        if {$gained >= $miss} {
+            break
+        }
+        if {0.45 * ($gained + $delay) <= $room} {
+            lappend chosen [list $name remove]
+            set gained [expr {$gained + $delay}]
             continue
         }
-        lappend chosen $name
-        set gained [expr {$gained + $delay}]
+        set smaller [regsub {^HB\d+xp67} $master HB1xp67]
+        set gain [expr {$delay - 42.0}]
+        if {$smaller ne $master && $gain > 0 && 0.45 * ($gained + $gain) <= $room} {
+            lappend chosen [list $name $smaller]
+            set gained [expr {$gained + $gain}]
+        }
     }
     if {$gained >= $miss && [llength $chosen]} {
         lappend plans [list [llength $chosen] $miss $chosen]
@@ -459,13 +471,27 @@ foreach plan [lsort -integer -index 0 $plans] {
     if {[dict size $hold_cells] + $count > [setting NPU_HOLD_CELLS 2800]} {
         break
     }
-    foreach name $chosen {
-        dict set hold_cells $name 1
+    foreach entry $chosen {
+        lassign $entry name change
+        if {![dict exists $hold_cells $name] || $change eq "remove"} {
+            dict set hold_cells $name $change
+        }
     }
 }
-puts "NPU port paths: [llength $plans] can close by taking out hold cells, [dict size $hold_cells] hold cells taken out"
-if {[dict size $hold_cells]} {
-    remove_buffers [lmap name [dict keys $hold_cells] { get_cells [escaped $name] }]
+set taken_out {}
+set made_smaller 0
+dict for {name change} $hold_cells {
+    if {$change eq "remove"} {
+        lappend taken_out $name
+    } else {
+        [$block findInst $name] swapMaster [[ord::get_db] findMaster $change]
+        incr made_smaller
+    }
+}
+puts "NPU port paths: [llength $plans] can close by their hold cells, [llength $taken_out] hold cells taken out and\
+    $made_smaller made smaller"
+if {[llength $taken_out]} {
+    remove_buffers [lmap name $taken_out { get_cells [escaped $name] }]
 }
 
 # PLACEMENT
