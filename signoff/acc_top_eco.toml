@@ -1,8 +1,8 @@
-include = "signoff/acc_top.limits.toml"
+include = ["signoff/acc_top_eco.limits.toml", "signoff/acc_top.limits.toml"]
 design = "design.json"
 
-# -D func_sdc=constraints/acc_top.func.sdc times the revision against the base's budgets, which its port
-# targets below must refuse
+# -D func_sdc=constraints/acc_top.func.sdc times the revision against the base's budgets, which the port targets
+# of signoff/acc_top_eco.limits.toml, included first, must refuse
 [vars]
 func_sdc = "eco/acc_top.func.sdc"
 
@@ -18,19 +18,6 @@ sdc = ["$func_sdc"]
 [[mode]]
 name = "shift"
 sdc = ["eco/acc_top.shift.sdc"]
-
-# port budgets of the revision, which the NPU clusters' grown port logic and the moved NoC bridge set
-[[timing.port]]
-name = "npu_*"
-modes = ["func"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.390]
-
-[[timing.port]]
-name = "axi_*"
-modes = ["func"]
-input_ns = [0.0, 0.355]
-output_ns = [0.0, 0.355]
 
 # the revision is a script on the base's final top: only the AXI4 pins move, and the clock tree, the ports and the
 # outline stay; the logic changes only by buffers and sizes
