@@ -146,15 +146,15 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 22,455
      - `top_clock`_
-   * - E1 (revision with AXI4 on the east edge on T15, commit 9f66518)
+   * - E1 (revision with AXI4 on the east edge on T15, commit c64b658)
      - acc_top
      - final (fill, GDS), revision script
-     - -228.6
-     - -131,053
-     - +1.1
+     - -226.6
+     - -123,911
+     - +0.8
      - not recorded
      - 0
-     - 22,673
+     - 22,682
      - `top_eco`_
    * - T15h (trial, not committed)
      - acc_top

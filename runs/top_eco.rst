@@ -1,7 +1,7 @@
 Revision with AXI4 on the east edge: run E1 on T15
 ==================================================
 
-Run E1 is the revision script ``eco/eco.tcl`` of commit ``9f66518`` on the final top of run T15, built by ``make eco`` with the revision's constraints (NPU streams 390 ps, AXI4 355 ps, register port 2.0 ns of ``reg_clk``). The revision routes with no router violation, changes 4.20% of the top's cells and none of the slice's, moves no clock cell and no clock arrival by more than 1.6 ps, and its netlist is proved equal to the unchanged RTL. It misses setup at the slow corner by 229 ps on the AXI4 handshake outputs, and by up to 107 ps on 2,354 NPU stream port paths, which the base already misses by that much under the revision's budgets (3,142 paths).
+Run E1 is the revision script ``eco/eco.tcl`` of commit ``c64b658`` on the final top of run T15, built by ``make eco`` with the revision's constraints (NPU streams 390 ps, AXI4 355 ps, register port 2.0 ns of ``reg_clk``). The revision routes with no router violation, changes 4.49% of the top's cells and none of the slice's, moves no clock cell and no clock arrival by more than 1.6 ps, and its netlist is proved equal to the unchanged RTL. It misses setup at the slow corner by 227 ps on the AXI4 handshake outputs, and by up to 107 ps on 2,219 NPU stream port paths, which the base already misses by that much under the revision's budgets (3,142 paths).
 
 What the script does
 --------------------
@@ -9,10 +9,10 @@ What the script does
 * The 632 AXI4 pins move to the east edge beside the north band, from 2 um above the slice row to 2 um below the north-east corner, on M4 and M6 in turn. The 120 address, response and handshake pins take the top of the edge nearest the engines' port registers, and the 512 data pins follow. Each group keeps the heights of its port logic in order, so that the wires run east without crossing.
 * Each port buffer moves to its new pin, and the input buffers take BUFx4. The 1,038 repeaters that served the old pins on the north edge come out (874 by the resizer, 164 that fed a port buffer by the script).
 * Each changed net gets a BUFx12f repeater every 120 um on the way between its logic and its pin (1,438 in all), and these nets are routed on M4 and M5. A weak inverter or buffer that drives an output's chain takes the x4 size.
-* On NPU port paths whose hold slack at the fast corner covers them, 1,511 hold cells come out. Only the 1,318 endpoints that close that way are taken, those that need the fewest cells first. A hold cell's delay at the fast corner was measured at 0.33 to 0.41 of its slow one on these paths, and 0.45 is taken.
+* On NPU port paths whose hold slack at the fast corner covers them, 1,306 hold cells come out, and 391 more take the smallest size where they cannot go. Only the 1,511 endpoints that close that way are taken, those that need the fewest cells first. A hold cell's delay at the fast corner was measured at 0.33 to 0.41 of its slow one on these paths, and 0.45 is taken.
 * New and changed cells are legalized with every other cell locked. The router lays the changed nets, and routed repair rounds keep a round only if it gains. Clock cells, slices and SRAMs are dont_touch throughout, and the rounds leave cell moves, rebuilt logic and the repair of limits out.
 
-Three trials came before. The first left the limits to the routed repair with a margin of 10%. That also buffered the base's own nets over the slices, and a repeater on the reload gather took its slack from -39.7 to -96.4 ps, so the routed repair of limits is now left out, and the BUFx4 input buffers keep the new wires within their limits. The second (commit ``9eb61b6``) routed the AXI4 nets on M5 to M7 with a repeater every 150 um, which gained 9 ps on the worst AXI4 path but failed the clock comparison: the new wires ran beside the clock tree's M6 and M7 wires in the north-east corner and added up to 6 fF to its nets there.
+Four trials came before. The first left the limits to the routed repair with a margin of 10%. That also buffered the base's own nets over the slices, and a repeater on the reload gather took its slack from -39.7 to -96.4 ps, so the routed repair of limits is now left out, and the BUFx4 input buffers keep the new wires within their limits. The second (commit ``9eb61b6``) routed the AXI4 nets on M5 to M7 with a repeater every 150 um, which gained 9 ps on the worst AXI4 path but failed the clock comparison: the new wires ran beside the clock tree's M6 and M7 wires in the north-east corner and added up to 6 fF to its nets there.
 
 ::
 
@@ -22,6 +22,8 @@ Three trials came before. The first left the limits to the routed repair with a 
 With the AXI4 nets on M4 and M5 the same clock nets are within 0.2 fF of the base, except a leaf net with 1.0 fF more.
 
 A third trial (commit ``1393a41``, AXI4 nets on M4 and M5) took hold cells out only where 0.65 of their slow delay fitted the fast corner's hold slack. That qualified 304 NPU endpoints and closed 117, and left 3,544 endpoints failing at SS with a total of -190.8 ns.
+
+A fourth (commit ``9f66518``) took 0.45 but did not make hold cells smaller: 2,870 endpoints failed at SS, with a total of -131.1 ns, and 4.20% of the top's cells changed.
 
 Results
 -------
@@ -36,16 +38,16 @@ Timing is the flow's, with the router's extraction, the 5% derates and the revis
      - E1
    * - setup at SS, worst and total
      - -106.6 ps, -204.8 ns
-     - -228.6 ps, -131.1 ns
+     - -226.6 ps, -123.9 ns
    * - setup at SS, failing endpoints
      - 3,671
-     - 2,870
+     - 2,737
    * - setup at FF
      - +59.6 ps
-     - -53.6 ps, 13 endpoints (AXI4 handshake)
+     - -51.0 ps, 13 endpoints (AXI4 handshake)
    * - hold at FF (both modes)
      - +3.4 ps
-     - +1.1 ps
+     - +0.8 ps
    * - shift mode setup and hold
      - met
      - met
@@ -54,7 +56,7 @@ Timing is the flow's, with the router's extraction, the 5% derates and the revis
      - 0
    * - cells added, removed, resized, moved (``make check-revision``)
      - 
-     - 1,872, 2,540, 528, 362 of 126,094: 4.20% (limit 6%); slice 0% (limit 3%)
+     - 2,026, 2,335, 944, 362 of 126,094: 4.49% (limit 6%); slice 0% (limit 3%)
    * - clock cells changed
      - 
      - none of 2,884
@@ -63,16 +65,16 @@ Timing is the flow's, with the router's extraction, the 5% derates and the revis
      - as in the base
    * - sign-off's frozen check against the base (ports, logic, clock tree, outline)
      - 
-     - pass, 4 of 4 items; cells added 1,872, removed 2,540, resized 528, moved 673 (resized ones too), nets rerouted 7,438
+     - pass, 4 of 4 items; cells added 2,026, removed 2,335, resized 944, moved 673 (resized ones too), nets rerouted 7,737
    * - clock arrivals against the base (``make check-revision``)
      - 
-     - pass: at most 1.6 ps at SS, 1.1 ps at TT and 0.9 ps at FF over 148,011 clock pins (limit 10 ps)
+     - pass: at most 1.6 ps at SS, 1.0 ps at TT and 0.8 ps at FF over 148,011 clock pins (limit 10 ps)
    * - equivalence with the RTL (``make eq-acc_top_eco``; sign-off's ``--only equiv``)
      - equivalent
      - equivalent; pass, 6 of 6 items
    * - run time of the script, GDS
      - 
-     - 4.4 min at 4 threads, peak 8.7 GB; 1.4 min
+     - 4.2 min at 4 threads, peak 9.3 GB; 1.1 min
 
 Failing endpoints of E1 at SS by port group:
 
@@ -82,40 +84,40 @@ Failing endpoints of E1 at SS by port group:
    * - Ports
      - Endpoints
      - Worst (ps)
-   * - ``axi_rready``, ``axi_bready``, ``axi_wvalid``, ``axi_arvalid``, ``axi_awvalid``
+   * - ``axi_bready``, ``axi_arvalid``, ``axi_rready``, ``axi_wvalid``, ``axi_awvalid``
      - 5
-     - -228.6
+     - -226.6
    * - from ``axi_wready`` (the write-data clock gate and its counters)
      - 20
-     - -215.2
-   * - ``axi_araddr``, ``axi_awaddr``, ``axi_arlen``, ``axi_awlen``, ``axi_arid``, ``axi_awid``
+     - -209.9
+   * - ``axi_arlen``, ``axi_arid``, ``axi_araddr``, ``axi_awaddr``, ``axi_awlen``, ``axi_awid``
      - 100
-     - -195.7
+     - -196.4
    * - from ``axi_rvalid``, ``axi_awready``, ``axi_arready``
      - 3
-     - -163.4
+     - -165.5
    * - ``axi_wdata``, ``axi_wlast``
      - 151
-     - -85.9
-   * - from ``axi_rdata``, ``axi_rid``, ``axi_rresp``
-     - 11
+     - -86.3
+   * - from ``axi_rid``, ``axi_rdata``, ``axi_rresp``
+     - 14
      - -21.8
    * - NPU stream outputs
-     - 851
-     - -106.5
+     - 852
+     - -107.3
    * - from NPU stream inputs
-     - 1,503
+     - 1,367
      - -102.9
    * - the base's own paths (reload gather, write engine, spill broadcast)
-     - 226
-     - -39.7
+     - 225
+     - -39.6
 
 Causes
 ------
 
 * The AXI4 port registers of T15 stand along the north edge from x 515 to 990 um, under the base's north pins, and the address and response registers beside the table SRAMs, some 450 to 510 um from the east edge. At SS their clock arrives 75 to 90 ps after the mean that the budgets count from. On ``axi_araddr[39]`` the path has 306 ps. The register and the inverter behind it take 190 ps, four BUFx12f repeaters over about 470 um on M4 and M5 take 200 ps (42 ps per 100 um), and the port buffer takes 57 ps, so the path misses by 141 ps. The wire and the port buffer alone leave about 50 ps for the register and its inverter, and moving the registers would move clock sinks, which the revision forbids. The plan put the AXI4 port registers in the north-east corner, within reach of both edges, but T15's placement spread them under the north pins.
 * The five AXI4 valid and ready outputs come from the AXI block's reset synchroniser through a gate, and ``axi_wready`` enables the clock gate of the write-data register, which is clocked about 180 ps ahead of its registers. Both miss by about 100 ps on the base already, and the east pins add the wire.
-* Under the revision's budgets the base's NPU port paths miss by up to 107 ps (3,142 endpoints). Their registers carry hold cells that cost setup at SS, and the port registers stand up to 64 ps after the mean clock arrival. Where the fast corner's hold slack covers them the script takes the hold cells out, and 788 endpoints close. The rest have too little hold slack at the fast corner, or too little delay in hold cells, to close this way without moving clocks.
+* Under the revision's budgets the base's NPU port paths miss by up to 107 ps (3,142 endpoints). Their registers carry hold cells that cost setup at SS, and the port registers stand up to 64 ps after the mean clock arrival. Where the fast corner's hold slack covers them the script takes the hold cells out, and 923 endpoints close. The rest have too little hold slack at the fast corner, or too little delay in hold cells, to close this way without moving clocks.
 
 Checks of the revision
 ----------------------
@@ -128,15 +130,25 @@ Checks of the revision
 Budgets that bind
 -----------------
 
-The revision's sign-off configuration ``signoff/acc_top_eco.toml`` sets its own port targets. Its functional constraints are a variable, so that a run with the base's constraints shows whether the targets bind:
+The revision's port targets stand in ``signoff/acc_top_eco.limits.toml``, which the revision's sign-off configuration includes ahead of the top's locked limits. Its functional constraints are a variable, so that a run with the base's constraints shows whether the targets bind. Sign-off's early run judges the constraints against the targets on the revision's layout in about 11 minutes:
 
 ::
 
-    signoff run signoff/acc_top_eco.toml --only sdc -D func_sdc=constraints/acc_top.func.sdc --out build/so-eco-sdc-old
+    signoff run signoff/acc_top_eco.toml --early build/acc_top_eco/6_final.def -D func_sdc=constraints/acc_top.func.sdc
+
+The first configuration listed the targets after the include. For each port the first entry that matches binds, so the locked entries (320 and 285 ps) bound, and the base's constraints passed (``sdc`` 23 of 23 items). With the revision's limits file first they fail:
+
+::
+
+    FAIL  sdc          21 of 23 items passed, 647 s
+            fail input_delay/func: axi_arready, axi_awready, axi_bid[0] and 267 more: [0, 0.285] ns as written at SS (min at most 0, max at least 0.355); npu_reload_ready, npu_req_slot[0], npu_req_slot[1] and 1055 more: [0, 0.32] ns as written at SS (min at most 0, max at least 0.39)
+            fail output_delay/func: axi_araddr[0], axi_araddr[10], axi_araddr[11] and 359 more: [0, 0.285] ns as written at SS (min at most 0, max at least 0.355); npu_reload_beat[0], npu_reload_beat[1], npu_reload_beat[2] and 1033 more: [0, 0.32] ns as written at SS (min at most 0, max at least 0.39)
+
+A first attempt with ``--only sdc`` on the whole layout ran for 128 minutes and ended with an error, because the slow corner's timing audit of the functional mode did not finish within its 60-minute time-out while other runs shared the machine.
 
 What was not run
 ----------------
 
-* Of the revision's sign-off run only ``lock``, ``frozen`` (8 minutes), ``equiv`` (2 minutes) and ``sdc`` (below) were run; its ``slack`` and ``clocks`` checks (about 50 minutes and 15 GB at the top) and the rest were not.
+* Of the revision's sign-off run only ``lock``, ``frozen`` (8 minutes), ``equiv`` (2 minutes) and the early checks (above) were run; its ``slack`` and ``clocks`` checks (about 50 minutes and 15 GB at the top) and the rest were not.
 * DRC and LVS by the decks, the gate-level bench, power and IR drop of the revision were not run.
 * The revision is not in ``make signoff`` yet.
