@@ -144,6 +144,8 @@ The first configuration listed the targets after the include. For each port the 
             fail input_delay/func: axi_arready, axi_awready, axi_bid[0] and 267 more: [0, 0.285] ns as written at SS (min at most 0, max at least 0.355); npu_reload_ready, npu_req_slot[0], npu_req_slot[1] and 1055 more: [0, 0.32] ns as written at SS (min at most 0, max at least 0.39)
             fail output_delay/func: axi_araddr[0], axi_araddr[10], axi_araddr[11] and 359 more: [0, 0.285] ns as written at SS (min at most 0, max at least 0.355); npu_reload_beat[0], npu_reload_beat[1], npu_reload_beat[2] and 1033 more: [0, 0.32] ns as written at SS (min at most 0, max at least 0.39)
 
+With the revision's own constraints the same early run passes (``sdc`` 23 of 23 items, ``constrained`` 19 of 19, ``exceptions`` 3 of 3).
+
 A first attempt with ``--only sdc`` on the whole layout ran for 128 minutes and ended with an error, because the slow corner's timing audit of the functional mode did not finish within its 60-minute time-out while other runs shared the machine.
 
 What was not run
