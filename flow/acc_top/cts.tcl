@@ -280,6 +280,7 @@ dict for {tap mean} $means {
     }
     puts [format "  tap %-7s mean register arrival %.1f ps, %d delay buffers" $tap $mean $added]
 }
+
 global_connect
 foreach inst $trunk_cells {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -299,6 +300,41 @@ report_clocks 4_cts.clock
 # left the routed WNS at -391 ps. The slew margin is there because sign-off read the scan enable at the table's
 # row gates 1 ps over its limit after a repair without one.
 repair_design -case_ports -slew_margin 10
+
+# The scan controls' trees are held from here on. Their nets are timed in neither mode, so the timing repairs
+# below saw nothing against taking their buffers down in size: on run T16 they left 90 of the scan-enable tree's
+# buffers as HB1xp67 delay cells, and sign-off read 0.563 ns of slew against 0.32 ns on 149 pins.
+proc scan_control_tree {port} {
+    set cells {}
+    set nets [list [[$::block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {[lsearch -exact $cells $inst] < 0} {
+                lappend cells $inst
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $cells
+}
+foreach port {scan_en scan_mode} {
+    set held [scan_control_tree $port]
+    foreach inst $held {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+    puts "scan control $port: [llength $held] tree cells held"
+}
+
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 6]
 detailed_placement

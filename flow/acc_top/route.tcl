@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] .. common.tcl]
 set ::clock_tree_built 1
 read_stage 4_cts
 
+# Estimates on the global routes come from the extraction rules, as in the tree stage. By the layers' values
+# alone the trunk's wide wires read about 330 ps slower on run T16's tree (a band tap at 771 ps against 352 ps
+# with the rules and 385 ps extracted after routing), and the skew that this made up sent the repairs on the
+# global routes after hold misses that were not there: 21,189 hold buffers, some on paths that then missed setup
+# at sign-off (a reload gather path with 65 ps of them and 93 ps of hold slack left at the fast corner).
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
 # GLOBAL ROUTE
 # ALLOW_CONGESTION=1 goes on to detailed routing despite overflow, to count what it leaves.
 set congestion [expr {[setting ALLOW_CONGESTION 0] ? "-allow_congestion" : ""}]
@@ -78,6 +85,17 @@ repair_clock_tree -rounds 2 -extract_args [list -ext_model_file $rules]
 # their minimum input delay is taken 20 ps lower, so that only these paths get the extra margin.
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports -filter "direction == input" npu_spill_*]
+# Sign-off read hold on the scan inputs 9 ps short at the fast corner on run T16 (scan_in[8] to the write
+# engine's staging register), where this stage had met it, in both modes. Chains 0 to 34 shift on core_clk and
+# take the same extra margin; chain 35 shifts on reg_clk and keeps its own constraint.
+set core_scan_in {}
+for {set chain 0} {$chain < 35} {incr chain} {
+    lappend core_scan_in {*}[get_ports "scan_in\[$chain\]"]
+}
+foreach mode {shift func} {
+    set_mode $mode
+    set_input_delay {*}[at_mean_arrival core_clk] -min -20 $core_scan_in
+}
 # The scan controls are held constant in both modes, so their nets are repaired for slew only when asked.
 repair_routed_timing -rounds [setting ECO_ROUNDS 3] -hold_margin 3 -extract_args [list -ext_model_file $rules] \
     -design_args {-case_ports -slew_margin 10}
