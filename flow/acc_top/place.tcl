@@ -452,11 +452,35 @@ foreach {pattern ports} $port_blocks {
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set core [$block getCoreArea]
     set y [expr {max([$core yMin], min($y, [$core yMax] - 1000))}]
+    # The gates that the synchronisers drive go with them: each one's reset bypass, which the functional mode
+    # holds on the synchronised side. Left to global placement on run T18, the AXI4 write channels' bypass gate
+    # stood 140 um south of its synchroniser, beside the scan-mode and reset nets from the west edge, and the
+    # way to axi_bready went down and back up again (output setup -47.5 ps).
+    set moved {}
     foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]]} {
-            $inst setLocation [expr {int($x)}] [expr {int($y)}]
+            lappend moved $inst
         }
     }
+    set followers {}
+    foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                set gate [$load getInst]
+                if {[$load isInputSignal] && [lsearch -exact $moved $gate] < 0 && ![[$gate getMaster] isBlock]
+                        && ![[$gate getMaster] isSequential] && [lsearch -exact $followers $gate] < 0} {
+                    lappend followers $gate
+                }
+            }
+        }
+    }
+    foreach inst [concat $moved $followers] {
+        $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    }
+    puts "port block $pattern: [llength $moved] cells and [llength $followers] gates that they drive moved to its ports"
 }
 
 
