@@ -97,10 +97,10 @@ foreach mode {shift func} {
     set_input_delay {*}[at_mean_arrival core_clk] -min -20 $core_scan_in
 }
 # The scan controls are held constant in both modes, so their nets are repaired for slew only when asked.
-# Six rounds: on run T18's tree, three left WNS at -47.8 ps and TNS at -2.14 ns, and six, whose last rounds
+# Six rounds: on run T18's tree, three left WNS at -47.5 ps and TNS at -2.25 ns, and six, whose last rounds
 # take up the ends within reach, -41.8 ps and -1.44 ns (trial T18b).
-repair_routed_timing -rounds [setting ECO_ROUNDS 6] -hold_margin 3 -extract_args [list -ext_model_file $rules] \
-    -design_args {-case_ports -slew_margin 10}
+repair_routed_timing -rounds [setting ECO_ROUNDS 6] -setup_margin [setting ROUTED_SETUP_MARGIN 0] -hold_margin 3 \
+    -extract_args [list -ext_model_file $rules] -design_args {-case_ports -slew_margin 10}
 
 filler_placement $filler_masters
 global_connect
