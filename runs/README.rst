@@ -196,6 +196,66 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - not recorded
      - `top_trunk`_
+   * - T18 (commit 0ab6eba)
+     - acc_top
+     - detailed route, routed ECO, final, from T16's placement
+     - -47.5
+     - -2,250
+     - +0.7 (tightened spill and scan inputs)
+     - 727 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 21,563
+     - `top_closure`_
+   * - T18b (trial, six routed rounds, commit 63e8878)
+     - acc_top
+     - final (fill, GDS), from T18's tree
+     - -41.8
+     - -1,440
+     - +0.7 (tightened spill and scan inputs)
+     - 727 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 21,570
+     - `top_closure`_
+   * - T19 (commit 8b31858)
+     - acc_top
+     - final (fill, GDS)
+     - -29.1
+     - -663
+     - +5.2 (tightened spill and scan inputs)
+     - 332 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 20,578
+     - `top_closure`_
+   * - T20 (trial, not committed)
+     - acc_top
+     - final (fill, GDS), from T19's placement
+     - -26.6
+     - -3,772
+     - +3.7 (tightened spill and scan inputs)
+     - 566 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 20,917
+     - `top_closure`_
+   * - T21 (trial, trunk at the default width, not committed)
+     - acc_top
+     - final (fill, GDS), from T19's placement
+     - -91.8
+     - -29,576
+     - -41.3
+     - 1,136 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 21,068
+     - `top_closure`_
+   * - T22 (trial, routed setup margin 15 ps)
+     - acc_top
+     - final (fill, GDS), from T19's tree
+     - -29.3
+     - -1,592
+     - +2.9 (tightened spill and scan inputs)
+     - 332 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 20,517
+     - `top_closure`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst
@@ -206,3 +266,4 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
 .. _top_clock: top_clock.rst
 .. _top_trunk: top_trunk.rst
 .. _top_eco: top_eco.rst
+.. _top_closure: top_closure.rst

@@ -1,5 +1,5 @@
-Revision with AXI4 on the east edge: run E1 on T15
-==================================================
+Revision with AXI4 on the east edge: runs E1 on T15 and E2 on T19
+=================================================================
 
 Run E1 is the revision script ``eco/eco.tcl`` of commit ``c64b658`` on the final top of run T15, built by ``make eco`` with the revision's constraints (NPU streams 390 ps, AXI4 355 ps, register port 2.0 ns of ``reg_clk``). The revision routes with no router violation, changes 4.49% of the top's cells and none of the slice's, moves no clock cell and no clock arrival by more than 1.6 ps, and its netlist is proved equal to the unchanged RTL. It misses setup at the slow corner by 227 ps on the AXI4 handshake outputs, and by up to 107 ps on 2,219 NPU stream port paths, which the base already misses by that much under the revision's budgets (3,142 paths).
 
@@ -147,6 +147,31 @@ The first configuration listed the targets after the include. For each port the 
 With the revision's own constraints the same early run passes (``sdc`` 23 of 23 items, ``constrained`` 19 of 19, ``exceptions`` 3 of 3).
 
 A first attempt with ``--only sdc`` on the whole layout ran for 128 minutes and ended with an error, because the slow corner's timing audit of the functional mode did not finish within its 60-minute time-out while other runs shared the machine.
+
+Run E2 on T19
+-------------
+
+The same script, unchanged since E1, on T19's final top, run by hand with the revision's constraints (4 threads). The flow's figures after its routed rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E2
+   * - setup at SS, worst and total
+     - -209.7 ps, -109.8 ns
+   * - hold at FF
+     - +4.0 ps
+   * - cells added, removed, resized, moved (``signoff/checks/disturbance.py``)
+     - 2,072, 2,024, 848, 363 of 125,704: 4.22% (limit 6%)
+   * - clock cells changed
+     - none: no changed cell is a trunk, tap, tree or balance buffer or a clock gate
+   * - outline and power grid
+     - as in the base
+   * - clock arrivals against the base (``clock_arrivals.tcl``, ``clock_compare.py``)
+     - pass: at most 5.35 ps at SS, 6.58 ps at FF and 6.12 ps at TT over 148,013 clock pins (limit 10 ps)
+
+T19's own paths improved, but the revision's misses are where E1's were: the AXI4 handshake and the NPU port paths under 390 ps, which the base's port registers cannot meet without moving. The equivalence proof, the frozen check and the revision's sign-off run were not made on E2.
 
 What was not run
 ----------------

@@ -84,10 +84,14 @@ The new grid (M7 at 10.8 um and 0.16 um wide, M5 0.216 um wide, the M6 pattern e
 
 With M5 straps of 0.12 um the trial reads 8.10 mV on VDD (1.16%) and keeps M5 at 9.8%.
 
+The sign-off's ir item on the new grid
+-------------------------------------
+
+Run on T16's layout with signoff 1.6d (``runs/signoff/acc_top_t16.txt``): 4.46% on VDD (31.2 mV at ``u_slice2``, (633.528, 232.584)) and 4.65% on VSS (32.6 mV at ``u_slice0``), both at a slice instance's centre. Its ``ir/VDD.current.csv`` still puts the slice's current in at x = 633.528 on each of the slice's M6 supply pins, 4.68 mA into each side of each pin, so the model of the slice is the one described above; the row stays a tool row. On T19's layout, which has the same grid, the item read the same 4.46% and 4.65% (``runs/signoff/acc_top_t19.txt``).
+
 Not run or not checked
 ----------------------
 
-* The sign-off's own ir check on the new grid. With its point feed, 7.8 mA a pin shape over up to 5.4 um of M6 and a 6-cut V6 array, we estimate that it will still read about 30 mV at the slices, so the failure stays with the tool.
 * The rule deck on the new vias (V5 arrays of four cuts, V6 arrays of 3 x 2 cuts at 80 nm).
 * The slice's own drop (4.86 mV on VDD, 4.92 mV on VSS) is read from the slice's sign-off report; the excerpt of that run does not print it.
 * The pdn stage reads the slice's views from ``build/acc_slice`` whatever ``BUILD`` is, because the Makefile passes no ``SLICE_OUT``; the trial set it by hand.

@@ -1,0 +1,170 @@
+Top closure: runs T18, T18b, T19 and trials T20 to T22
+======================================================
+
+Runs T18 to T20 take the top of run T16 (RTL at commit ``aec7591``, the same placed trunk and grid) through three fixes, each at a cause found in T16's reports: the route stage's estimates on the global routes, the scan-enable tree that the tree stage's timing repairs sized down, and the reset bypass gates of the port blocks. Flow figures are the flow's own timing (router's extraction, 5% derates); sign-off figures are from ``signoff run --only``, each in its own output folder.
+
+Cause 1: the global routes' estimates
+-------------------------------------
+
+On T16 the route stage began its repairs on the global routes at WNS -314 ps with 4,062 failing endpoints and hold at -97 ps, after the tree stage had ended at -86.5 ps with hold met; it then inserted 21,189 hold buffers. The tree stage estimates its wires from the extraction rules, which the trunk's 0.288 um wires need, but the route stage estimated the global routes by the layers' values alone. The same tree database read three ways at SS (script ``diag_gr``, T16's ``4_cts.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - ``clock_north_tap2`` output
+     - ``clock_north_tap0`` output
+     - WNS, hold at FF
+     - reload gather ``g_gathered[4].captured[86]``, hold at FF
+   * - placement, extraction rules
+     - 415.2 ps
+     - 528.8 ps
+     - -114.3 ps, -17.8 ps
+     - +57.5 ps
+   * - global routes, layers' values (T16's route stage)
+     - 771.2 ps
+     - 845.4 ps
+     - -314.2 ps, -81.3 ps
+     - -22.9 ps
+   * - global routes, extraction rules
+     - 352.2 ps
+     - 464.1 ps
+     - -233.3 ps, -12.5 ps
+     - +69.2 ps
+
+Extracted after routing, the same tap's output stood at 385.5 ps. The false skew put hold cells on paths that met hold by far: the reload gather path above carried 65 ps of them on T16's final layout, where it missed setup by 47.0 ps at sign-off and still had 92.6 ps of hold slack at FF. The route stage now sets the extraction rules before its estimates (commit ``0ab6eba``).
+
+Cause 2: the scan-enable tree
+-----------------------------
+
+Sign-off read slew at 0.563 ns against 0.32 ns on 149 pins of T16's scan-enable tree. The tree's buffers were BUFx2 to BUFx6f after the placement's slew repair; the tree stage's setup and hold repairs, which see no timing on a net that both modes hold constant, then sized 90 of them down to HB1xp67. The tree stage now holds the scan controls' trees (1,534 cells) once their slew is repaired.
+
+Scan inputs
+-----------
+
+Sign-off read hold at FF 8.8 ps short from ``scan_in[8]`` on T16, where the flow had met it. The routed repair takes the scan inputs of chains 0 to 34 with 20 ps less minimum input delay in both modes, as it does the spill inputs.
+
+Run T18 and trial T18b
+----------------------
+
+T18 is T16's placement with causes 1 and 2 and the scan-input margin. On the global routes the repair then began at -160.1 ps with 600 failing endpoints (T16: -314.2 ps, 4,062) and inserted 9,424 hold buffers (T16: 21,189). After detailed routing, before the routed rounds, WNS was -48.3 ps and TNS -1.26 ns (T16: -165.0 ps, -146.7 ns). Three routed rounds left -47.5 ps and -2.25 ns (the stage report's figures, which the rest of this record uses). Trial T18b ran six rounds from the same tree; the last rounds take up the ends within reach and gave -41.8 ps and -1.44 ns, so six rounds became the default (commit ``63e8878``).
+
+Sign-off on T18b (``--only slack,electrical``):
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 2599 s
+            fail pending/*: nothing fails under the pending row acc_top:electrical: remove the row
+    OPEN  slack        32 of 36 items passed, 2602 s
+            fail setup/func/SS: -0.037649 ns (at least 0), axi_wready to u_write_engine.u_data.axi_wdata[216]$_DFFE_PP_/D; 299 of 61456 endpoints miss, by 1.906 ns in all
+            fail output_setup/func/SS: -0.004513 ns (at least 0), u_axi_write_block.u_sync.stable$_DFF_P_/QN to axi_bready; 2 of 1467 endpoints miss, by 0.006096 ns in all
+            fail hold/func/FF: -0.008998 ns (at least 0), axi_rdata[70] to u_reload_side.u_read_router.pin_data[70]$_DFF_P_/D; 40 of 61448 endpoints miss, by 0.1647 ns in all
+            fail hold/shift/FF: -0.008998 ns (at least 0), axi_rdata[70] to u_reload_side.u_read_router.pin_data[70]$_DFF_P_/D; 40 of 61453 endpoints miss, by 0.1647 ns in all
+
+The slew is gone, and setup at SS went from -47.0 ps on 1,823 endpoints (27.3 ns) on T16 to -37.6 ps on 299 (1.9 ns). The scan inputs meet hold; the AXI4 read data's capture registers now miss it by 9.0 ps at FF, where the flow read +25.3 ps.
+
+Cause 3: the reset bypass gates
+-------------------------------
+
+On T18 the worst flow path was ``u_axi_write_block.u_sync.stable`` to ``axi_bready`` (-47.5 ps). The synchroniser stands beside its pins at (572, 498), but its scan-mode bypass gate (an OA21, shared inputs ``scan_mode`` and a NAND of ``core_rst_n``) stood at (531, 356), drawn by those nets from the west edge, so the path went 140 um south and back. The placement now moves the gates that each port block's flops drive with the block (commit ``8b31858``): two gates for each of the three blocks.
+
+Run T19
+-------
+
+T19 is a new placement with cause 3, and T18's tree and route stages with six rounds (commit ``8b31858``). Placement WNS -33.8 ps (T16 -50.0), after the tree -49.7 ps (TNS -4.95 ns), hold +6.3 ps; on the global routes 10,222 hold buffers; routed -29.1 ps, TNS -0.66 ns, 77 failing endpoints, hold +5.2 ps, router DRC 0, cell area 20,578 um2 (T16 22,916), global-route overflow 332 tracks on 313 gcell edges (T16 751 on 707). No AXI4 handshake output and no ``axi_wready`` path fails in the flow. Failing endpoints at SS by class:
+
+::
+
+    count    worst    total  class
+        7    -29.1   -133.0  u_spill_port.g_slot[*].tile[*] -> u_spill_port.data_slot[*]
+       11    -15.1   -113.5  u_slice0/rl_data[*] -> u_reload_side.u_reload_port.g_gathered[*].captured[*]
+       40    -14.1   -292.2  u_reload_side.u_reload_port.select[*] -> npu_reload_data[*]
+        6    -13.1    -65.2  u_reload_side.u_request_path.desc_credit[*] -> u_reload_side.u_request_path.axi_araddr[*]
+        6     -8.5    -30.7  u_dispatch.sp_data[*] -> u_slice3/sp_data[*]
+
+Sign-off on T19 (``runs/signoff/acc_top_t19.txt``):
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 2747 s
+            fail pending/*: nothing fails under the pending row acc_top:electrical: remove the row
+    OPEN  slack        33 of 36 items passed, 2750 s
+            fail setup/func/SS: -0.035841 ns (at least 0), u_spill_port.g_slot[0].tile[7]$_DFF_P_/QN to u_spill_port.data_slot[1]$_DFF_P_/D; 1074 of 61456 endpoints miss, by 8.23 ns in all
+            fail hold/func/FF: -6.6e-05 ns (at least 0), u_slice2/rl_data[633] to u_reload_side.u_reload_port.g_gathered[4].captured[121]$_DFF_P_/D; 1 of 61448 endpoints miss, by 6.6e-05 ns in all
+    PASS  power        4 of 4 items passed, 3034 s
+
+The AXI4 handshake outputs now meet output setup. The worst path's launch register, a tile field behind the spill slot's field clock gate, is clocked at 720.9 ps and its capture register at 609.8 ps by sign-off (630.6 and 531.5 ps by the flow), so 111 ps of skew stand against a path of 626 ps through the tile compare and the slot select's fan-out; the flow had 80 ps of hold slack at that capture register. Next come the spill broadcast from ``u_dispatch.sp_data`` into the slices (-32.0 ps), which the flow read at -8.5 ps.
+
+Flat clock tree of T19 (``make check-clock-tree-acc_top``): SS 563.0 to 649.6 ps (skew 86.6 ps), TT 441.1 to 510.2 ps (69.1 ps), FF 373.6 to 441.8 ps (68.1 ps): within 650 ps and 120 ps at every corner.
+
+Trial T20: port register skew
+-----------------------------
+
+On T18b the AXI4 write-data registers, which hang straight from the north taps, were clocked 22 ps before the top's mean at SS (flat), and their load enable from ``axi_wready`` failed at sign-off. Trial T20 put one BUFx12f delay stage ahead of them on every leaf net (the tree stage's estimate had put them at the mean, 509.1 against 509.7 ps, so the stage count came from the extracted figure) on T19's placement. After the tree WNS was -38.8 ps and TNS -1.41 ns (T19 -49.7 ps, -4.95 ns), but routed it ended at -26.6 ps with TNS -3.77 ns on 348 endpoints (T19 -29.1 ps, -0.66 ns on 77): the spill broadcast into ``u_slice0`` and ``u_slice3`` and the reload gather got worse, and T19 no longer fails on ``axi_wready`` in the flow. It was not taken.
+
+Flow and sign-off extraction
+----------------------------
+
+Sign-off extracts the layout again with the kit's rules and reads the trunk's wide wires at the default width's resistance. Net ``clock_spine_net_1`` of T18b (one trunk stage, 0.288 um on M6 and M7 under the rule ``clock_trunk``):
+
+::
+
+    sign-off, FF   28 resistors, 2,346.6 ohm in all; a 95 um run on M6 at 1,132.1 ohm (11.9 ohm/um)
+    flow,     FF   13 resistors,   514.5 ohm in all
+
+The default M6 wire is 11.86 ohm/um by the platform's values; a 0.288 um wire is nine times as wide. Sign-off therefore reads each trunk stage slower than the flow, the more so at FF, where wire delay counts for more than at SS: on T18b's layout ``u_reload_side.u_read_router.pin_data[70]`` is clocked at 512.1 ps at FF by sign-off (late arrival) against 396.4 ps by the flow, and the trunk's stage ``clock_spine_1`` takes 38.7 ps at FF by sign-off against 25.7 ps by the flow. Paths whose ends hang from branches with different lengths of wide wire can then see a skew at sign-off that the flow does not. That is a likely share of the differences seen, not a measured one: the flow's and sign-off's hold on the AXI4 read data of T18b differ by 34 ps (+25.3 against -9.0 ps), and sign-off's worst path on T19 is launched 111 ps after its capture register is clocked. The wide wires stay, since they are what the layout has; trial T21 (below) routes the trunk at the default width to measure the other choice.
+
+Trial T21: the trunk at the default width
+-----------------------------------------
+
+T21 built T19's tree and route with the trunk's rule at the default M6 and M7 width and spacing (``TRUNK_WIDTH=0.032``), which both extractions read alike. The tap balance's target rose from 515.9 to 685.6 ps at SS, and every slice pin took six delay buffers instead of three. After the tree WNS was -88.3 ps (TNS -16.2 ns); routed -91.8 ps, TNS -29.6 ns and hold -41.3 ps at FF, overflow 1,136 tracks. Sign-off (``--only slack``) read setup at SS -106.7 ps on 1,823 endpoints (``npu_reload_ready`` to the reload select) and hold at FF -25.1 ps on 343: the flow and sign-off still differ by 15 to 16 ps, in opposite directions for setup and hold. The wide trunk stays.
+
+Trial T22: a setup margin in the routed repair
+----------------------------------------------
+
+On T19 sign-off failed 1,074 endpoints where the flow failed 77, so T22 ran T19's route stage again with the routed repair aiming at 15 ps of setup slack (``ROUTED_SETUP_MARGIN=15``). Routed in the flow: -29.3 ps, TNS -1.59 ns, hold +2.9 ps, cell area 20,517 um2. Sign-off (``--only slack``):
+
+::
+
+    OPEN  slack        33 of 36 items passed, 2030 s
+            fail setup/func/SS: -0.051858 ns (at least 0), u_dispatch.sp_data[922]$_DFF_P_/QN to u_slice3/sp_data[922]; 552 of 61456 endpoints miss, by 4.465 ns in all
+            fail hold/func/FF: -0.002528 ns (at least 0), npu_spill_data[179] to u_spill_port.g_slot[0].g_group[1].captured[51]$_DFF_P_/D; 8 of 61448 endpoints miss, by 0.009545 ns in all
+
+Half the failing endpoints and total of T19, but a worst slack 16 ps worse on the spill broadcast into ``u_slice3``, and hold at FF 2.5 ps short on eight spill inputs. It was not taken; the margin stays a setting of the route stage, at 0 by default.
+
+Summary
+-------
+
+.. list-table:: Sign-off ``slack`` at SS and FF
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Failing endpoints, total
+     - Hold at FF
+     - Flow's routed WNS
+   * - T16
+     - -47.0 ps
+     - 1,823, 27.3 ns
+     - -8.8 ps (12 endpoints)
+     - -39.5 ps
+   * - T18b
+     - -37.6 ps
+     - 299, 1.9 ns
+     - -9.0 ps (40)
+     - -41.8 ps
+   * - T19
+     - -35.8 ps
+     - 1,074, 8.2 ns
+     - -0.07 ps (1)
+     - -29.1 ps
+   * - T21 (trial)
+     - -106.7 ps
+     - 1,823, 42.7 ns
+     - -25.1 ps (343)
+     - -91.8 ps
+   * - T22 (trial)
+     - -51.9 ps
+     - 552, 4.5 ns
+     - -2.5 ps (8)
+     - -29.3 ps
