@@ -92,8 +92,10 @@ Sign-off on T19 (``runs/signoff/acc_top_t19.txt``):
             fail setup/func/SS: -0.035841 ns (at least 0), u_spill_port.g_slot[0].tile[7]$_DFF_P_/QN to u_spill_port.data_slot[1]$_DFF_P_/D; 1074 of 61456 endpoints miss, by 8.23 ns in all
             fail hold/func/FF: -6.6e-05 ns (at least 0), u_slice2/rl_data[633] to u_reload_side.u_reload_port.g_gathered[4].captured[121]$_DFF_P_/D; 1 of 61448 endpoints miss, by 6.6e-05 ns in all
     PASS  power        4 of 4 items passed, 3034 s
+    OPEN  clocks       15 of 16 items passed, 10864 s
+            fail port_skew/func/SS/core_clk: 0.039195 ns (at most 0.03545), u_reload_side.u_reload_port.g_lane[1].g_group[5].captured[1]$_DFF_P_/CLK at 0.6872, mean 0.648; 223 of 4884 port registers over
 
-The AXI4 handshake outputs now meet output setup. The worst path's launch register, a tile field behind the spill slot's field clock gate, is clocked at 720.9 ps and its capture register at 609.8 ps by sign-off (630.6 and 531.5 ps by the flow), so 111 ps of skew stand against a path of 626 ps through the tile compare and the slot select's fan-out; the flow had 80 ps of hold slack at that capture register. Next come the spill broadcast from ``u_dispatch.sp_data`` into the slices (-32.0 ps), which the flow read at -8.5 ps.
+The AXI4 handshake outputs now meet output setup, and port-register skew passes at TT and FF and misses at SS by 3.7 ps (T15: 69.0 ps at every corner). The worst path's launch register, a tile field behind the spill slot's field clock gate, is clocked at 720.9 ps and its capture register at 609.8 ps by sign-off (630.6 and 531.5 ps by the flow), so 111 ps of skew stand against a path of 626 ps through the tile compare and the slot select's fan-out; the flow had 80 ps of hold slack at that capture register. Next come the spill broadcast from ``u_dispatch.sp_data`` into the slices (-32.0 ps), which the flow read at -8.5 ps.
 
 Flat clock tree of T19 (``make check-clock-tree-acc_top``): SS 563.0 to 649.6 ps (skew 86.6 ps), TT 441.1 to 510.2 ps (69.1 ps), FF 373.6 to 441.8 ps (68.1 ps): within 650 ps and 120 ps at every corner.
 
