@@ -237,7 +237,7 @@ Clock tree
 * The north leaves drive the slices' clock pins. Each of the eight leaves feeds a tap buffer in the middle of its band, above or below its slice, and every register and clock gate of the top hangs from the tap of its band and slice column. The tree builder builds the trees below the taps, the gated nets first, so that the taps' trees see the time behind each gate.
 * Every tap, the slices' pins among them, is then delayed by buffers ahead of it until the mean arrival of its registers is within 5 ps of the latest tap's. A slice's registers count at its pin's arrival plus the slice's mean internal path, 220 ps at SS. The slices' and the top's registers are thus clocked together on average, and the port registers of an interface all hang from taps with the same mean.
 
-The budget at SS, from the port to the latest clock pin, leaves 40 ps of the 650-ps limit for the late revision's changes and for on-chip variation on the trunk. Run T16 misses it:
+The budget at SS, from the port to the latest clock pin, leaves 40 ps of the 650-ps limit for the late revision's changes and for on-chip variation on the trunk. Runs T16 and T19 miss it, though T19 meets the 650-ps limit itself (``make check-clock-tree``, on the flow's extraction; sign-off's extraction reads the trunk's wide wires at the default width's resistance and clocks registers later, ``runs/top_closure.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -245,21 +245,27 @@ The budget at SS, from the port to the latest clock pin, leaves 40 ps of the 650
    * - Part
      - Budget
      - Run T16, flat, SS
+     - Run T19, flat, SS
    * - trunk to a slice's clock pin, with its balance buffers
      - 340 ps
      - about 330 ps
+     - not read apart
    * - slice's own tree (run R5)
      - 270 ps
+     - 224 to 266 ps
      - 224 to 266 ps
    * - latest SRAM, the slices' and the table's
      - 610 ps
      - 642.3 ps
+     - 643.6 ps
    * - latest flop of the top, through its tap, tap tree and clock gate
      - 610 ps
      - 653.9 ps
+     - 649.6 ps
    * - skew over every flop and SRAM
      - 120 ps
      - 80.9 ps
+     - 86.6 ps
 
 Budgets
 -------
