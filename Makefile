@@ -236,6 +236,33 @@ eq-acc_top_eco: synth-acc_top $(BUILD)/acc_top_eco/6_final.done
 signoff-acc_top_eco: final-acc_top_eco signoff-acc_slice
 	signoff run signoff/acc_top_eco.toml
 
+# TOP VIEWS
+# The base and the revision write their abstract and Liberty views with the top's script, each from its own final
+# database and functional constraints, and with the slices timed by the slice's view at the same corner. The
+# recipe runs each level's own script, so the revision's is a link to the top's.
+TOP_VIEW_LEVELS := acc_top $(REVISION)
+
+define top_view_rules
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/6_final.done $(SLICE_VIEWS) FORCE
+	$$(call stamp,$$@,flow/acc_top/views.tcl $(BUILD)/$(1)/6_final.odb $$(SDC_FUNC_$(1)) $(SLICE_VIEWS) tools/tools.mk,$(1) views)
+
+$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/views.hash
+	@echo "slow view and abstract of $(1), log in $(BUILD)/$(1)/$(1)_slow.log"
+	@$$(call timing_view,$(1),slow,$(BUILD)/$(1)/$(1).lef) || { tail -30 $(BUILD)/$(1)/$(1)_slow.log; exit 1; }
+	@touch $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.hash
+	@echo "$$* view of $(1), log in $(BUILD)/$(1)/$(1)_$$*.log"
+	@$$(call timing_view,$(1),$$*,) || { tail -30 $(BUILD)/$(1)/$(1)_$$*.log; exit 1; }
+	@touch $$@
+
+views-$(1): $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/$(1).lef
+endef
+
+$(foreach level,$(TOP_VIEW_LEVELS),$(eval $(call top_view_rules,$(level))))
+
+.PHONY: $(foreach level,$(TOP_VIEW_LEVELS),views-$(level))
+
 # CHECKS
 # Early sign-off judges the placed design where one exists, else the synthesized netlist.
 latest_layout = $(lastword $(wildcard $(foreach stage,$(STAGES),$(call stage_output,$(1),$(stage)))))

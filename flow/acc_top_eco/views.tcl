@@ -1,0 +1,1 @@
+../acc_top/views.tcl
