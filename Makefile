@@ -261,7 +261,50 @@ endef
 
 $(foreach level,$(TOP_VIEW_LEVELS),$(eval $(call top_view_rules,$(level))))
 
-.PHONY: $(foreach level,$(TOP_VIEW_LEVELS),views-$(level))
+# HAND-OFF VIEWS
+# Every level of both revisions, copied from the stage outputs into build/views/REVISION/LEVEL under plain names.
+# The revision keeps the base's slices, so build/views/base/acc_slice serves both, as the revision's README says.
+# A level's copies are made again only when the content of a source changes, and its stamps stay in its build
+# folder.
+VIEWS_DIR := $(BUILD)/views
+REVISION_README := The revision keeps the base's slices, so the views of acc_slice in ../base/acc_slice serve it too.
+
+# $(call handoff_pairs,LEVEL,BUILD_LEVEL) lists SOURCE:NAME for each view.
+handoff_pairs = $(BUILD)/$(2)/6_final.gds:$(1).gds \
+  $(BUILD)/$(2)/$(2).lef:$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)/$(2)_$(corner).lib:$(1)_$(corner).lib) \
+  $(BUILD)/$(2)/6_final.v:$(1).v \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)/6_final.$(corner).spef:$(1)_$(corner).spef) \
+  $(SDC_FUNC_$(2)):$(1).func.sdc \
+  $(SDC_SHIFT_$(2)):$(1).shift.sdc
+
+handoff_sources = $(foreach pair,$(call handoff_pairs,$(1),$(2)),$(firstword $(subst :, ,$(pair))))
+
+# $(call handoff_rules,REVISION,LEVEL,BUILD_LEVEL)
+define handoff_rules
+$(BUILD)/$(3)/handoff.hash: $(BUILD)/$(3)/6_final.gds.done $(BUILD)/$(3)/$(3).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(3)/$(3)_$(corner).lib) FORCE
+	$$(call stamp,$$@,$(call handoff_sources,$(2),$(3)),$(1) $(2) hand-off)
+
+$(BUILD)/$(3)/handoff.done: $(BUILD)/$(3)/handoff.hash
+	@echo "hand-off views of $(3) in $(VIEWS_DIR)/$(1)/$(2)"
+	@rm -rf $(VIEWS_DIR)/$(1)/$(2)
+	@mkdir -p $(VIEWS_DIR)/$(1)/$(2)
+	@for pair in $(call handoff_pairs,$(2),$(3)); do \
+	  source=$$$${pair%%:*}; \
+	  test -s $$$$source || { echo "hand-off view $$$$source is missing or empty"; rm -rf $(VIEWS_DIR)/$(1)/$(2); exit 1; }; \
+	  cp $$$$source $(VIEWS_DIR)/$(1)/$(2)/$$$${pair#*:} || { rm -rf $(VIEWS_DIR)/$(1)/$(2); exit 1; }; \
+	done
+	$(if $(filter revision,$(1)),@echo "$(REVISION_README)" > $(VIEWS_DIR)/revision/README)
+	@touch $$@
+endef
+
+$(eval $(call handoff_rules,base,acc_slice,acc_slice))
+$(eval $(call handoff_rules,base,acc_top,acc_top))
+$(eval $(call handoff_rules,revision,acc_top,$(REVISION)))
+
+.PHONY: views $(foreach level,$(TOP_VIEW_LEVELS),views-$(level))
+views: $(foreach level,acc_slice $(TOP_VIEW_LEVELS),$(BUILD)/$(level)/handoff.done)
 
 # CHECKS
 # Early sign-off judges the placed design where one exists, else the synthesized netlist.
