@@ -297,14 +297,20 @@ $(BUILD)/$(3)/handoff.done: $(BUILD)/$(3)/handoff.hash
 	done
 	$(if $(filter revision,$(1)),@echo "$(REVISION_README)" > $(VIEWS_DIR)/revision/README)
 	@touch $$@
+
+# The collected views must agree pin for pin, and each Liberty view must be of its own corner.
+check-views-$(3): $(BUILD)/$(3)/handoff.done
+	python3 signoff/checks/views.py --level $(2) --lef $(VIEWS_DIR)/$(1)/$(2)/$(2).lef \
+	  --netlist $(VIEWS_DIR)/$(1)/$(2)/$(2).v \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) $(VIEWS_DIR)/$(1)/$(2)/$(2)_$(corner).lib)
 endef
 
 $(eval $(call handoff_rules,base,acc_slice,acc_slice))
 $(eval $(call handoff_rules,base,acc_top,acc_top))
 $(eval $(call handoff_rules,revision,acc_top,$(REVISION)))
 
-.PHONY: views $(foreach level,$(TOP_VIEW_LEVELS),views-$(level))
-views: $(foreach level,acc_slice $(TOP_VIEW_LEVELS),$(BUILD)/$(level)/handoff.done)
+.PHONY: views $(foreach level,$(TOP_VIEW_LEVELS),views-$(level)) $(foreach level,acc_slice $(TOP_VIEW_LEVELS),check-views-$(level))
+views: $(foreach level,acc_slice $(TOP_VIEW_LEVELS),check-views-$(level))
 
 # CHECKS
 # Early sign-off judges the placed design where one exists, else the synthesized netlist.
