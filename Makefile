@@ -236,6 +236,82 @@ eq-acc_top_eco: synth-acc_top $(BUILD)/acc_top_eco/6_final.done
 signoff-acc_top_eco: final-acc_top_eco signoff-acc_slice
 	signoff run signoff/acc_top_eco.toml
 
+# TOP VIEWS
+# The base and the revision write their abstract and Liberty views with the top's script, each from its own final
+# database and functional constraints, and with the slices timed by the slice's view at the same corner. The
+# recipe runs each level's own script, so the revision's is a link to the top's.
+TOP_VIEW_LEVELS := acc_top $(REVISION)
+
+define top_view_rules
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/6_final.done $(SLICE_VIEWS) FORCE
+	$$(call stamp,$$@,flow/acc_top/views.tcl $(BUILD)/$(1)/6_final.odb $$(SDC_FUNC_$(1)) $(SLICE_VIEWS) tools/tools.mk,$(1) views)
+
+$(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef &: $(BUILD)/$(1)/views.hash
+	@echo "slow view and abstract of $(1), log in $(BUILD)/$(1)/$(1)_slow.log"
+	@$$(call timing_view,$(1),slow,$(BUILD)/$(1)/$(1).lef) || { tail -30 $(BUILD)/$(1)/$(1)_slow.log; exit 1; }
+	@touch $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1).lef
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.hash
+	@echo "$$* view of $(1), log in $(BUILD)/$(1)/$(1)_$$*.log"
+	@$$(call timing_view,$(1),$$*,) || { tail -30 $(BUILD)/$(1)/$(1)_$$*.log; exit 1; }
+	@touch $$@
+
+views-$(1): $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/$(1)_$(corner).lib) $(BUILD)/$(1)/$(1).lef
+endef
+
+$(foreach level,$(TOP_VIEW_LEVELS),$(eval $(call top_view_rules,$(level))))
+
+# HAND-OFF VIEWS
+# Every level of both revisions, copied from the stage outputs into build/views/REVISION/LEVEL under plain names.
+# The revision keeps the base's slices, so build/views/base/acc_slice serves both, as the revision's README says.
+# A level's copies are made again only when the content of a source changes, and its stamps stay in its build
+# folder.
+VIEWS_DIR := $(BUILD)/views
+REVISION_README := The revision keeps the base's slices, so the views of acc_slice in ../base/acc_slice serve it too.
+
+# $(call handoff_pairs,LEVEL,BUILD_LEVEL) lists SOURCE:NAME for each view.
+handoff_pairs = $(BUILD)/$(2)/6_final.gds:$(1).gds \
+  $(BUILD)/$(2)/$(2).lef:$(1).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)/$(2)_$(corner).lib:$(1)_$(corner).lib) \
+  $(BUILD)/$(2)/6_final.v:$(1).v \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)/6_final.$(corner).spef:$(1)_$(corner).spef) \
+  $(SDC_FUNC_$(2)):$(1).func.sdc \
+  $(SDC_SHIFT_$(2)):$(1).shift.sdc
+
+handoff_sources = $(foreach pair,$(call handoff_pairs,$(1),$(2)),$(firstword $(subst :, ,$(pair))))
+
+# $(call handoff_rules,REVISION,LEVEL,BUILD_LEVEL)
+define handoff_rules
+$(BUILD)/$(3)/handoff.hash: $(BUILD)/$(3)/6_final.gds.done $(BUILD)/$(3)/$(3).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(3)/$(3)_$(corner).lib) FORCE
+	$$(call stamp,$$@,$(call handoff_sources,$(2),$(3)),$(1) $(2) hand-off)
+
+$(BUILD)/$(3)/handoff.done: $(BUILD)/$(3)/handoff.hash
+	@echo "hand-off views of $(3) in $(VIEWS_DIR)/$(1)/$(2)"
+	@rm -rf $(VIEWS_DIR)/$(1)/$(2)
+	@mkdir -p $(VIEWS_DIR)/$(1)/$(2)
+	@for pair in $(call handoff_pairs,$(2),$(3)); do \
+	  source=$$$${pair%%:*}; \
+	  test -s $$$$source || { echo "hand-off view $$$$source is missing or empty"; rm -rf $(VIEWS_DIR)/$(1)/$(2); exit 1; }; \
+	  cp $$$$source $(VIEWS_DIR)/$(1)/$(2)/$$$${pair#*:} || { rm -rf $(VIEWS_DIR)/$(1)/$(2); exit 1; }; \
+	done
+	$(if $(filter revision,$(1)),@echo "$(REVISION_README)" > $(VIEWS_DIR)/revision/README)
+	@touch $$@
+
+# The collected views must agree pin for pin, and each Liberty view must be of its own corner.
+check-views-$(3): $(BUILD)/$(3)/handoff.done
+	python3 signoff/checks/views.py --level $(2) --lef $(VIEWS_DIR)/$(1)/$(2)/$(2).lef \
+	  --netlist $(VIEWS_DIR)/$(1)/$(2)/$(2).v \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) $(VIEWS_DIR)/$(1)/$(2)/$(2)_$(corner).lib)
+endef
+
+$(eval $(call handoff_rules,base,acc_slice,acc_slice))
+$(eval $(call handoff_rules,base,acc_top,acc_top))
+$(eval $(call handoff_rules,revision,acc_top,$(REVISION)))
+
+.PHONY: views $(foreach level,$(TOP_VIEW_LEVELS),views-$(level)) $(foreach level,acc_slice $(TOP_VIEW_LEVELS),check-views-$(level))
+views: $(foreach level,acc_slice $(TOP_VIEW_LEVELS),check-views-$(level))
+
 # CHECKS
 # Early sign-off judges the placed design where one exists, else the synthesized netlist.
 latest_layout = $(lastword $(wildcard $(foreach stage,$(STAGES),$(call stage_output,$(1),$(stage)))))
