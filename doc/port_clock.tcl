@@ -32,8 +32,8 @@ for {set chain 0} {$chain < 35} {incr chain} {
 }
 lappend groups "scan, core_clk" $scan_core "scan, reg_clk" {scan_in[35] scan_out[35]}
 
-# REFERENCE
-# The budgets count from the reference register that the constraints chose, the one nearest the mean.
+# MEAN ARRIVAL
+# The constraints take the register nearest this mean as the reference of every port budget.
 set means {}
 foreach clock {core_clk reg_clk} {
     set mean [mean_clock_arrival $clock]
