@@ -116,6 +116,33 @@ Sign-off extracts the layout again with the kit's rules and reads the trunk's wi
 
 The default M6 wire is 11.86 ohm/um by the platform's values; a 0.288 um wire is nine times as wide. Sign-off therefore reads each trunk stage slower than the flow, the more so at FF, where wire delay counts for more than at SS: on T18b's layout ``u_reload_side.u_read_router.pin_data[70]`` is clocked at 512.1 ps at FF by sign-off (late arrival) against 396.4 ps by the flow, and the trunk's stage ``clock_spine_1`` takes 38.7 ps at FF by sign-off against 25.7 ps by the flow. Paths whose ends hang from branches with different lengths of wide wire can then see a skew at sign-off that the flow does not. That is a likely share of the differences seen, not a measured one: the flow's and sign-off's hold on the AXI4 read data of T18b differ by 34 ps (+25.3 against -9.0 ps), and sign-off's worst path on T19 is launched 111 ps after its capture register is clocked. The wide wires stay, since they are what the layout has; trial T21 (below) routes the trunk at the default width to measure the other choice.
 
+Extraction and timer on T19's layout
+------------------------------------
+
+To separate the two parts of the flow-to-sign-off gap, T19's final layout was read three ways: by the flow's extractor on the database, by OpenROAD's extractor with the kit's rules on the final DEF (as sign-off extracts, but without its cut resistances), and by sign-off's own extraction (its SPEF files of the ``--only slack`` run). Trunk nets at FF:
+
+::
+
+    net                          flow's extractor     OpenROAD, kit's rules    sign-off
+    clock_spine_net_0            373.9 ohm  43.6 fF   2,022.5 ohm  21.6 fF      2,167.8 ohm  21.6 fF
+    clock_spine_net_1            616.0 ohm  50.9 fF   2,130.9 ohm  30.2 fF      2,462.4 ohm  30.2 fF
+    clock_north_leaf0_net_1      418.0 ohm  20.7 fF           -                 1,565.7 ohm   9.3 fF
+
+The kit's rules hold one width for each layer (0.032 um on M6 and M7), and OpenROAD's extractor reads a 0.288 um wire with that width's resistance and capacitance, about four times the resistance and half the capacitance that the drawn width gives. Most of the difference is the width, the rest (145 to 330 ohm a net) the cut resistances that sign-off sets. The flow's extractor reads the drawn width whatever its rules hold: rules with a second width of 0.288 um carrying the default width's tables, a widenings file, or the net's rule taken off before extraction all left its figures unchanged, so the flow cannot be made to read the trunk as sign-off does by its rules.
+
+With sign-off's parasitics (SS and FF SPEF) read into the flow's timer, setup at SS is -38.3 ps against sign-off's -35.8 ps, so for setup the timers agree within 2.5 ps and the gap is the extraction. Port-register clock arrivals at SS, read by a timing session on the same 4,884 registers that sign-off counts (the registers that an input port reaches or that reach an output port, ``core_clk`` only):
+
+::
+
+    parasitics                   mean       worst from the mean                              over 35.45 ps
+    flow's extraction            605.5 ps   40.1 ps  u_reload_side.u_read_router.pin_data[124] (early)   213
+    sign-off's SPEF              697.2 ps   41.5 ps  u_reload_side.u_read_router.pin_data[98]  (early)   249
+    sign-off's own item          648.0 ps   39.2 ps  u_reload_side.u_reload_port.g_lane[1].g_group[5].captured[1] (late)   223
+
+(The session reads the latest arrival with the constraints' 5% late derate, sign-off its own figure, so the means differ; the spreads compare.) The port-register skew at SS misses in both extractions by 4 to 6 ps, with the AXI4 read data registers early, so that item is a fault of the tree and not of the trunk's reading, and its row stays a design row. Which branch sets the AXI4 read data registers early was not traced; trial T20's delay stage on the write data registers' clock had cost the spill broadcast and the gather.
+
+The worst setup path, the spill slot's tile field to the data-slot select, is sandwiched in the flow's timing too: the tile field's input path from ``npu_spill_tile`` has 2.7 ps of setup slack and the select's own path into ``u_dispatch.sp_data`` -0.3 ps, so neither clock can move. The path is the tile compare (``in_order``), the beat flags of a beat offered in the cycle it is stored, the dispatch's ``beat_take`` and the fan-out of ``take_slot`` to the sixteen select copies along the south edge, about 250 ps of it repeaters. It needs an RTL change (the tile compare out of the take decision, or the fresh offer one cycle later), which was not made.
+
 Trial T21: the trunk at the default width
 -----------------------------------------
 
