@@ -215,13 +215,13 @@ The placed clock trunk, the grid sized from current density and the AXI4 reset s
    * - K12
      - The analysis feeds every M7 strap along its length, so drop between the chip's own feed points is counted nowhere.
      - major
-     - Open. The integration notes must state the feed that the top assumes.
-     - open
+     - The integration notes state the feed: every M7 strap held at the supply along its length by the chip's grid, with the drop above M7 in the chip's budget.
+     - integration notes, section Power
    * - K13
      - No electromigration figure is given for the grid or the trunk.
      - major
-     - Open. The ASAP7 technology LEF gives no current limits.
-     - open
+     - Open. The ASAP7 technology LEF gives no current limits, so no figure can be judged; the integration notes say so.
+     - open; integration notes, section Power
    * - K14, K15, K16
      - Via stack resistance, the M5 and M6 track share and the M6 pattern's edge near the slice row.
      - minor
