@@ -171,7 +171,9 @@ The same script, unchanged since E1, on T19's final top, run by hand with the re
    * - clock arrivals against the base (``clock_arrivals.tcl``, ``clock_compare.py``)
      - pass: at most 5.35 ps at SS, 6.58 ps at FF and 6.12 ps at TT over 148,013 clock pins (limit 10 ps)
 
-T19's own paths improved, but the revision's misses are where E1's were: the AXI4 handshake and the NPU port paths under 390 ps, which the base's port registers cannot meet without moving. The equivalence proof, the frozen check and the revision's sign-off run were not made on E2.
+T19's own paths improved, but the revision's misses are where E1's were: the AXI4 handshake and the NPU port paths under 390 ps, which the base's port registers cannot meet without moving.
+
+Later, on E2's final layout: ``make eq-acc_top_eco`` proved the revision's netlist equal to the unchanged RTL (EQUIVALENT, registers free, scan controls held at 0), and sign-off's ``frozen`` and ``equiv`` items pass (``signoff run signoff/acc_top_eco.toml --only frozen,equiv``; frozen 4 of 4 items against T19's final DEF, equiv 6 of 6; ``runs/signoff/acc_top_eco_e2.txt``). The revision's other sign-off items were not run on E2.
 
 What was not run
 ----------------
