@@ -187,7 +187,7 @@ Software
 Power
 -----
 
-* One supply pair, ``VDD`` and ``VSS``. The codec's supply pins are the top's M7 straps: 51 for each net, 0.16 um wide, 10.8 um apart for each net and running north to south over the whole die. Everything from M7 down, the slices' own grids included, is the codec's.
+* One supply pair, ``VDD`` and ``VSS``. The codec's supply pins are the top's M7 straps: 95 for each net, 0.16 um wide, 10.8 um apart for each net and running north to south over the whole die. Everything from M7 down, the slices' own grids included, is the codec's.
 * The rails' static drop of 3% is shared between the levels: 1.5% for the top's grid from the M7 straps down to its cell rails and to the V6 crossings over each slice's M6 supply pins, and 1.5% for a slice from those crossings down (implementation plan, section Power grid). Both shares count from the M7 straps, each taken as held at the supply along its whole length, which is how sign-off's analysis and our own IR-drop check feed the top. The chip's grid must therefore hold every strap at the supply along its length, by a via at each crossing with its own straps above M7, and the drop from the bumps to the straps falls in the chip's own budget. The codec's figures count no drop between the chip's feed points.
 * Power at the power corner (TT) is 445 mW by sign-off on run T19, with each slice at the 81.65 mW of its own sign-off run, about 0.64 A at 0.7 V.
 * No current-density limit applies: the kit's technology LEF carries none, so electromigration is not judged. For the record, sign-off's drop analysis of run T19 carries at most 0.29 mA through one M5-to-M6 via and 0.25 mA along one M5 strap segment of the top's own grid; its larger figures, 6.8 mA, lie at the one point where it feeds each slice's current into the slice's supply pins (see the IR row in the README).
