@@ -173,7 +173,7 @@ The same script, unchanged since E1, on T19's final top, run by hand with the re
 
 T19's own paths improved, but the revision's misses are where E1's were: the AXI4 handshake and the NPU port paths under 390 ps, which the base's port registers cannot meet without moving.
 
-Later, on E2's final layout: ``make eq-acc_top_eco`` proved the revision's netlist equal to the unchanged RTL (EQUIVALENT, registers free, scan controls held at 0), and sign-off's ``frozen`` and ``equiv`` items pass (``signoff run signoff/acc_top_eco.toml --only frozen,equiv``; frozen 4 of 4 items against T19's final DEF, equiv 6 of 6; ``runs/signoff/acc_top_eco_e2.txt``). The revision's other sign-off items were not run on E2.
+Later, on E2's final layout: ``make eq-acc_top_eco`` proved the revision's netlist equal to the unchanged RTL (EQUIVALENT, registers free, scan controls held at 0), and sign-off's ``frozen`` and ``equiv`` items pass (``signoff run signoff/acc_top_eco.toml --only frozen,equiv``; frozen 4 of 4 items against T19's final DEF, equiv 6 of 6; ``runs/signoff/acc_top_eco_e2.txt``). Sign-off's ``slack`` item (``--only slack,electrical``) reads setup at SS -240.4 ps on 1,921 endpoints (83.8 ns in all, worst ``axi_wready`` to the AXI4 write data registers), output setup at SS -146.7 ps on 214 outputs (``axi_arvalid`` from its channel's reset synchroniser), and hold at FF -17.8 ps on 706 endpoints (NPU spill inputs into their capture registers); electrical passes. The hold misses were not traced. The revision's other sign-off items were not run on E2.
 
 What was not run
 ----------------
