@@ -80,6 +80,149 @@ set rules $platform_dir/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 repair_clock_tree -rounds 2 -extract_args [list -ext_model_file $rules]
 
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period (35.45 ps) of the mean clock arrival of
+# all of them, at every corner. On run T19's routed tree, at SS, the AXI4 read and write data registers on the
+# north taps' leaves came 20 to 40 ps before that mean (4,884 registers, mean 605.5 ps by this stage's
+# extraction, 213 over), and two gated reload groups 31 to 35 ps after it, so both ends missed. Each leaf net
+# whose port registers stand on average more than PORT_EARLY ps before the mean gets a delay buffer ahead of
+# them (two beyond twice that), which moves them towards the mean and the mean a little towards the late end.
+# The buffers are held, so that no repair sizes or removes them; the routed repair below then mends hold and
+# setup around them.
+proc escaped_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc port_register_clock_pins {clock_name} {
+    set registers {}
+    foreach port [get_ports -filter "direction == input"] {
+        if {[regexp {clk$|rst_n$|^scan_en$|^scan_mode$} [get_full_name $port]]} {
+            continue
+        }
+        foreach pin [get_fanout -from $port -endpoints_only] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell]} {
+                dict set registers [get_full_name $cell] 1
+            }
+        }
+    }
+    foreach port [get_ports -filter "direction == output"] {
+        foreach pin [get_fanin -to $port -startpoints_only] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell]} {
+                dict set registers [get_full_name $cell] 1
+            }
+        }
+    }
+    set pins {}
+    foreach name [dict keys $registers] {
+        set clock_pin [get_pins -quiet [escaped_name $name]/CLK]
+        if {![llength $clock_pin]} {
+            continue
+        }
+        set clocks [get_property $clock_pin clocks]
+        if {[llength $clocks] && [get_name [lindex $clocks 0]] eq $clock_name} {
+            lappend pins $clock_pin
+        }
+    }
+    return $pins
+}
+
+# Mean arrival and the arrivals by clock net, at the slow corner
+proc port_register_arrivals {pins} {
+    set sum 0.0
+    set by_net {}
+    set worst {0.0 ""}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set sum [expr {$sum + $arrival}]
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] [list $pin $arrival]
+    }
+    set mean [expr {$sum / [llength $pins]}]
+    set over 0
+    foreach pin $pins {
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        if {abs($offset) > 35.45} {
+            incr over
+        }
+        if {abs($offset) > abs([lindex $worst 0])} {
+            set worst [list $offset [get_full_name $pin]]
+        }
+    }
+    puts [format "Port registers of core_clk at SS: %d, mean %.1f ps, worst %+.1f ps at %s, %d over 35.45 ps" \
+        [llength $pins] $mean {*}$worst $over]
+    return [list $mean $by_net]
+}
+
+proc delay_early_port_registers {early cell} {
+    set_mode func
+    set pins [port_register_clock_pins core_clk]
+    if {![llength $pins]} {
+        error "no port register of core_clk found"
+    }
+    lassign [port_register_arrivals $pins] mean by_net
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set added 0
+    set moved 0
+    global_route -start_incremental
+    dict for {net members} $by_net {
+        set sum 0.0
+        set x 0.0
+        set y 0.0
+        set loads {}
+        foreach member $members {
+            lassign $member pin arrival
+            set sum [expr {$sum + $arrival}]
+            lappend loads $pin
+            set iterm [$block findITerm [get_full_name $pin]]
+            lassign [$iterm getAvgXY] found px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        set offset [expr {$sum / [llength $members] - $mean}]
+        if {$offset >= -$early} {
+            continue
+        }
+        set stages [expr {$offset < -2 * $early ? 2 : 1}]
+        set location [list [expr {$x / [llength $members] / $dbu}] [expr {$y / [llength $members] / $dbu}]]
+        set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+            -buffer_name port_delay -net_name port_delay_net]
+        set_dont_touch $buffer
+        incr added
+        if {$stages == 2} {
+            set out_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+            set second [insert_buffer -buffer_cell $cell -net $out_net -location $location \
+                -buffer_name port_delay -net_name port_delay_net]
+            set_dont_touch $second
+            incr added
+        }
+        incr moved [llength $loads]
+        puts [format "  %s: %d port registers at %+.1f ps, %d delay stage(s)" $net [llength $loads] $offset $stages]
+    }
+    foreach inst [$block getInsts] {
+        if {[string match port_delay* [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    [$iterm getNet] setSigType CLOCK
+                }
+            }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    puts "Port registers: $added delay buffers ahead of $moved registers"
+    return $added
+}
+
+if {[setting PORT_EARLY 20] > 0} {
+    if {[delay_early_port_registers [setting PORT_EARLY 20] $clock_buffer] > 0} {
+        detailed_route -output_drc [file join $out_dir 5_route.drc.rpt]
+        extract_parasitics -for_timing -ext_model_file $rules
+        port_register_arrivals [port_register_clock_pins core_clk]
+    }
+}
+
 # Sign-off read hold on the spill inputs at the fast corner 19 ps worse than this stage did on the layout of
 # run T12, where their capture flops sit at the end of the die's longest clock branches. For the routed repair
 # their minimum input delay is taken 20 ps lower, so that only these paths get the extra margin.
@@ -111,4 +254,6 @@ write_stage 5_route
 # ROUTED TIMING
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_clocks 5_route.clock
+set_mode func
+port_register_arrivals [port_register_clock_pins core_clk]
 report_stage 5_route
