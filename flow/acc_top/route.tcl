@@ -88,7 +88,10 @@ repair_clock_tree -rounds 2 -extract_args [list -ext_model_file $rules]
 # whose port registers stand on average more than PORT_EARLY ps before the mean gets a delay buffer ahead of
 # them (two beyond twice that), which moves them towards the mean and the mean a little towards the late end.
 # The buffers are held, so that no repair sizes or removes them; the routed repair below then mends hold and
-# setup around them.
+# setup around them. Trial T23 (PORT_EARLY=20) put 28 buffers ahead of 538 registers: sign-off's port-register
+# skew at SS fell from 39.2 to 37.2 ps (95 registers over instead of 223), with the late gated reload groups
+# still over, while its setup fell from -35.8 to -39.2 ps and hold at FF from -0.07 to -3.2 ps. The step is off
+# by default (PORT_EARLY=0); the report at the end of the stage stays.
 proc escaped_name {name} {
     string map {[ \\[ ] \\]} $name
 }
@@ -215,8 +218,8 @@ proc delay_early_port_registers {early cell} {
     return $added
 }
 
-if {[setting PORT_EARLY 20] > 0} {
-    if {[delay_early_port_registers [setting PORT_EARLY 20] $clock_buffer] > 0} {
+if {[setting PORT_EARLY 0] > 0} {
+    if {[delay_early_port_registers [setting PORT_EARLY 0] $clock_buffer] > 0} {
         detailed_route -output_drc [file join $out_dir 5_route.drc.rpt]
         extract_parasitics -for_timing -ext_model_file $rules
         port_register_arrivals [port_register_clock_pins core_clk]
