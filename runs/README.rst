@@ -256,6 +256,16 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 20,517
      - `top_closure`_
+   * - T23 (trial, port registers' delay step, ``PORT_EARLY=20``)
+     - acc_top
+     - final (fill, GDS), from T19's tree
+     - -25.4
+     - -856
+     - +7.4 (tightened spill and scan inputs)
+     - 332 tracks over adjusted capacity, all with free tracks (T19's global route, repeated)
+     - 0
+     - 20,599
+     - `top_closure`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst

@@ -1,4 +1,4 @@
-Top closure: runs T18, T18b, T19 and trials T20 to T22
+Top closure: runs T18, T18b, T19 and trials T20 to T23
 ======================================================
 
 Runs T18 to T20 take the top of run T16 (RTL at commit ``aec7591``, the same placed trunk and grid) through three fixes, each at a cause found in T16's reports: the route stage's estimates on the global routes, the scan-enable tree that the tree stage's timing repairs sized down, and the reset bypass gates of the port blocks. Flow figures are the flow's own timing (router's extraction, 5% derates); sign-off figures are from ``signoff run --only``, each in its own output folder.
@@ -161,6 +161,55 @@ On T19 sign-off failed 1,074 endpoints where the flow failed 77, so T22 ran T19'
 
 Half the failing endpoints and total of T19, but a worst slack 16 ps worse on the spill broadcast into ``u_slice3``, and hold at FF 2.5 ps short on eight spill inputs. It was not taken; the margin stays a setting of the route stage, at 0 by default.
 
+Hold from the slices at FF
+--------------------------
+
+Sign-off's one hold miss on T19 and its seven on T23 (below) are paths from ``u_slice2``'s reload data through one AO221 gate into the reload gather register, -3.2 ps at worst on T23. The flow reads the same path on T23 at +26.9 ps. The difference is all in the clock arrivals, which run over the trunk: ``u_slice2/core_clk`` at 302.9 ps by sign-off against 217.7 ps by the flow, and the gather register, behind its clock gate on the south tap 2, at 547.2 against 425.8 ps. The data path agrees within 1 ps (slice clock-to-output 198.7 against 199.3 ps, gate 30.9 against 31.9 ps). By the flow's extraction, which reads the trunk's wires at their drawn width, the hold holds with 27 ps to spare, and the project's flat timing meets hold at FF (+5.2 ps on T19, the worst elsewhere). No hold margin was added for these paths in the flow.
+
+Trial T23: port registers held near the mean
+--------------------------------------------
+
+Port-register skew missed on T19 at both ends by the flow's extraction: the AXI4 read and write data registers on the north taps' leaves stood 20 to 40 ps before the mean of the 4,884 port registers at SS, and two gated reload groups 31 to 35 ps after it (``runs/top_closure.rst``, section Extraction and timer on T19's layout). T23 runs T19's route stage again (commit ``72df1aa`` on the branch of this trial) with one new step after the routed tree is evened out: every clock leaf whose port registers stand on average more than 20 ps before the mean gets a held ``BUFx12f`` ahead of them. On T19's tree that is 28 leaves and 538 registers. The routed repair then mends setup and hold around them.
+
+::
+
+    route stage, port registers at SS (late arrival)   before the step: mean 605.8 ps, worst -37.1 ps, 36 over 35.45 ps
+                                                       after the step:  mean 605.7 ps, worst +30.7 ps, 0 over
+                                                       routed, final:   mean 605.7 ps, worst +30.8 ps, 0 over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T19
+     - T23
+   * - flow, routed WNS, TNS, failing endpoints
+     - -29.1 ps, -0.66 ns, 77
+     - -25.4 ps, -0.86 ns, 87
+   * - flow, hold at FF
+     - +5.2 ps
+     - +7.4 ps
+   * - flat timing, functional setup at SS (``make check-flat-timing``)
+     - -28.7 ps, TNS -2.24 ns
+     - -25.1 ps, TNS -1.84 ns
+   * - flat insertion delay and skew at SS (``make check-clock-tree``)
+     - 563.0 to 649.6 ps, 86.6 ps
+     - 563.0 to 645.8 ps, 82.9 ps
+   * - sign-off setup at SS
+     - -35.8 ps, 1,074 endpoints, 8.23 ns
+     - -39.2 ps, 1,088 endpoints, 8.12 ns
+   * - sign-off hold at FF
+     - -0.07 ps, 1 endpoint
+     - -3.2 ps, 7 endpoints
+   * - sign-off electrical, power
+     - pass, 445 mW
+     - pass
+   * - sign-off clocks, port-register skew at SS
+     - 39.2 ps, 223 of 4,884 over
+     - 37.2 ps, 95 of 4,884 over (worst ``g_lane[1].g_group[5].captured[1]``, late)
+
+By the flow's own figures T23 gains 3.7 ps of routed WNS and 3.6 ps of flat setup, for 0.2 ns more routed TNS. Sign-off's port-register skew at SS fell from 39.2 to 37.2 ps and from 223 to 95 registers over the limit, but still fails: the early end is mended, and the late end is the two gated reload groups of lane 0 and lane 1, group 5 (their clock gates' nets ``_033362_`` and ``_033363_``), 37 ps after a mean of 645.8 ps by sign-off and 31 ps after it by the flow. Sign-off's worst setup path moved to the spill broadcast into ``u_slice3`` (``u_dispatch.sp_data[922]``, -39.2 ps; the spill tile path is now -31.4 ps against -35.8 on T19), and its hold misses are the slice-to-gather paths above. T23 was not taken: sign-off's setup lost 3.4 ps and its hold 3.1 ps, and the clocks item still fails. The step stays in the route stage, off by default (``PORT_EARLY=0``); the late groups need to be clocked earlier, for example by driving their clock gates from an earlier point of their tap's tree, which was not tried.
+
 Summary
 -------
 
@@ -197,3 +246,8 @@ Summary
      - 552, 4.5 ns
      - -2.5 ps (8)
      - -29.3 ps
+   * - T23 (trial)
+     - -39.2 ps
+     - 1,088, 8.1 ns
+     - -3.2 ps (7)
+     - -25.4 ps
