@@ -19,18 +19,18 @@ acc_top,bench_lanes,32
 acc_top,bench_reload_ar_cycles,6
 acc_top,bench_reload_tile_cycles,32
 acc_top,bench_spill_tile_cycles,32
-acc_top,cell_area_um2,22455.1
+acc_top,cell_area_um2,20578.1
 acc_top,core_area_um2,524788
 acc_top,die_area_um2,526338
-acc_top,excepted_endpoints,324
+acc_top,excepted_endpoints,326
 acc_top,exceptions,12
-acc_top,hold_slack_ns,-0.007309
+acc_top,hold_slack_ns,-6.6e-05
 acc_top,max_delays_ns,0.709
 acc_top,period_ns,0.709
-acc_top,power_mw,451.675
+acc_top,power_mw,445.446
 acc_top,reload_tile_cycles_at_32_lanes,32
-acc_top,setup_slack_ns,-0.071269
+acc_top,setup_slack_ns,-0.035841
 acc_top,spill_tile_cycles_at_32_lanes,32
-acc_top,synth_cells,57840
-acc_top,timed_endpoints,125839
-acc_top,wire_length_um,4.44303e+06
+acc_top,synth_cells,58164
+acc_top,timed_endpoints,125843
+acc_top,wire_length_um,4.54073e+06
