@@ -267,6 +267,57 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 20,599
      - `top_closure`_
 
+   * - T24 (trial, not committed: framing copies of the spill pins in the RTL)
+     - acc_top
+     - final (fill, GDS)
+     - -42.5
+     - -7,573
+     - +3.7 (tightened spill and scan inputs)
+     - not recorded
+     - 0
+     - not recorded
+     - `top_closure`_
+   * - T25 (trial: T24's tree, route stage of T26)
+     - acc_top
+     - detailed route, routed ECO
+     - -44.2
+     - -4,069
+     - +2.8 (tightened spill and scan inputs)
+     - not recorded
+     - 0
+     - not recorded
+     - `top_closure`_
+   * - T26 (trial: T19's tree, port registers at both ends, rounds for any gain)
+     - acc_top
+     - final (fill, GDS)
+     - -25.6
+     - -622
+     - +7.8 (tightened spill and scan inputs)
+     - not recorded
+     - 0
+     - 20,611
+     - `top_closure`_
+   * - T27 (trial: as T26, with hold margin at the gather registers)
+     - acc_top
+     - final (fill, GDS)
+     - -24.2
+     - -562
+     - +3.2 (tightened spill and scan inputs, gather margin)
+     - not recorded
+     - 0
+     - 20,664
+     - `top_closure`_
+   * - T28 (trial: as T27, without rounds for any gain)
+     - acc_top
+     - final (fill, GDS)
+     - -28.0
+     - -642
+     - +7.2 (tightened spill and scan inputs, gather margin)
+     - not recorded
+     - 0
+     - 20,696
+     - `top_closure`_
+
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst
 .. _top_trial: top_trial.rst

@@ -210,6 +210,69 @@ Port-register skew missed on T19 at both ends by the flow's extraction: the AXI4
 
 By the flow's own figures T23 gains 3.7 ps of routed WNS and 3.6 ps of flat setup, for 0.2 ns more routed TNS. Sign-off's port-register skew at SS fell from 39.2 to 37.2 ps and from 223 to 95 registers over the limit, but still fails: the early end is mended, and the late end is the two gated reload groups of lane 0 and lane 1, group 5 (their clock gates' nets ``_033362_`` and ``_033363_``), 37 ps after a mean of 645.8 ps by sign-off and 31 ps after it by the flow. Sign-off's worst setup path moved to the spill broadcast into ``u_slice3`` (``u_dispatch.sp_data[922]``, -39.2 ps; the spill tile path is now -31.4 ps against -35.8 on T19), and its hold misses are the slice-to-gather paths above. T23 was not taken: sign-off's setup lost 3.4 ps and its hold 3.1 ps, and the clocks item still fails. The step stays in the route stage, off by default (``PORT_EARLY=0``); the late groups need to be clocked earlier, for example by driving their clock gates from an earlier point of their tap's tree, which was not tried.
 
+The kit's reading of the trunk in the flow's timer
+-------------------------------------------------
+
+T19's final top, rebuilt by ``make`` from commit ``7a3acf6`` (four threads: the flow's figures equal T19's, routed WNS -29.1 ps, TNS -0.66 ns, hold +5.2 ps, 213 port registers over), was timed three ways in one session of the flow's timer with the plain functional constraints (without the route stage's lowered minimum input delays): with the flow's extraction; with the flow's extraction and then the 30 trunk nets of the rule ``clock_trunk`` read from a SPEF of OpenROAD's extractor with the kit's rules, so that only the trunk is read at the one width of the rules; and with that SPEF for every net.
+
+::
+
+    parasitics                       setup at SS         TNS        hold at FF    port registers at SS (mean, worst, over)
+    flow's extraction                -29.1 ps            -0.66 ns   +11.5 ps      605.5 ps, -40.1 ps, 213
+    flow's, trunk at the kit's width -30.9 ps            -1.86 ns   -1.9 ps       674.0 ps, -40.3 ps, 217
+    kit's rules on every net         -35.2 ps            -0.61 ns   -4.4 ps       667.5 ps, -37.6 ps, 98
+    sign-off (whole run on T19)      -35.8 ps            -8.23 ns   -0.07 ps      648.0 ps, +39.2 ps, 223
+
+The trunk's reading alone moves the mean arrival by 68 ps and hold at FF by 13 ps, but setup by only 1.8 ps: the slower trunk delays launch and capture alike on most paths. With every net read by the kit's rules the worst setup path becomes ``npu_reload_data[1001]`` (an output, which sign-off's output setup passes under its own port model), and the hold misses are spill inputs of the capture slots at 3 to 4 ps, where sign-off read -0.07 ps on a slice's reload data. No reading reproduces sign-off's paths as well as its worst figures, so the flow's own timing was not moved to any of them; the three readings bracket sign-off's setup within 7 ps.
+
+Trial T24: framing copies of the spill pins
+-------------------------------------------
+
+Sign-off's worst setup path on T19 launches at a spill slot's tile field, behind the slot's field clock gate and clocked 111 ps after the data-slot select copies that it reaches, through the framing compare, the beat flags of a beat offered in the cycle it is stored, the dispatch's take and the select copies' fan-out. T24 tried an RTL change for it (not committed): the framing check reads its own copy of the tile, beat and layer-end pins, taken at every edge on the free-running clock like ``pin_valid``, in place of the capturing slot's fields selected by ``write_slot``; where a transfer took place the two are equal, and the framing logic is read only then. The slots keep only the tile. The bench's ``framing``, ``workload``, ``backpressure``, ``errors``, ``respill`` and ``xcheck`` runs passed on it.
+
+Synthesis gave 57,903 cells (T19 58,170) and 27,914 registers (27,907), but the layout came out worse by every figure: placement -48.5 ps (T19 -33.8 ps; ``axi_wready`` to the write data's space count), after the tree -105.0 ps (-49.7 ps; ``axi_wready`` to the write data's load enable), routed -42.5 ps with TNS -7.57 ns on 795 endpoints (-29.1 ps, -0.66 ns, 74), the worst now the reload gather from ``u_slice0`` (``rl_data[1006]`` to ``g_gathered[7]``, T19's -15.1 ps), and 118 port registers over 35.45 ps with a spill slot group late (+41.7 ps). The gather and data-slot registers stand where T19 has them (gather centroid at x = 552 against 556 um), so the loss lies in the repairs and routes, and was not traced further. T25 took T24's tree through the route stage with the settings of T26 below: routed -44.2 ps, TNS -4.07 ns on 264 endpoints, no port register over. The change was not taken; the worst path it removes stays open (``acc_top:slack``).
+
+Trials T26 and T27: port registers at both ends, routed rounds for any gain, margin at the gather
+--------------------------------------------------------------------------------------------------
+
+Both take T19's tree (``make``'s 4_cts of commit ``7a3acf6``) through the route stage with three changes, and T27 with a fourth:
+
+* ``PORT_EARLY=20``: trial T23's delay buffers ahead of the early port registers (28 buffers ahead of 538 registers, as in T23).
+* ``PORT_LATE=20``: a new step moves each clock gate whose port registers stand on average more than 20 ps after the mean, and none before it, from its buffer's output to that buffer's input, one stage nearer its tap. It moved five gates: the two late reload groups of lanes 0 and 1, group 5 (+31.0 and +30.0 ps, 128 registers each), reload lane 0 group 8 (+24.5 ps), spill slot 1 group 5 (+22.2 ps) and slot 0's field gate (+22.6 ps). After both steps the flow read 0 of 4,884 port registers over 35.45 ps (T19: 213), worst +30.8 ps.
+* ``ECO_ALL_GAINS=1``: the routed rounds route for any gain, and at the end of a narrow miss shorten late nets and move the clocks of late registers.
+* T27 only, ``SLICE_HOLD_MARGIN=20``: the 1,033 gather registers, where sign-off read hold from the slices 27 ps worse than the flow on T19, take 20 ps more hold uncertainty in the routed rounds.
+
+::
+
+    flow's routed timing        T19          T26          T27
+    setup at SS (WNS, TNS)      -29.1, -0.66 -25.6, -0.62 -24.2, -0.56 ns
+    hold at FF                  +5.2         +7.8         +3.2 (with the gather margin)
+    port registers over         213          0            0
+    router violations           0            0            0
+    cell area (um2)             20,578       20,611       20,664
+
+Sign-off (``--only``, ``runs/signoff/acc_top_t27.txt``) on T27: setup at SS -32.8 ps on 1,079 endpoints, 8.40 ns in all (T19: -35.8 ps, 1,074, 8.23 ns), the worst now ``u_spill_port.write_slot`` to the data-slot select copies, the same framing path from the other slot register; hold at FF -8.7 ps on two endpoints, ``npu_reload_ready`` to ``u_reload_side.u_reload_port.select[6]`` and a spill input (-1.2 ps), while the slices' reload data into the gather registers no longer misses. The hold miss on ``npu_reload_ready`` lies in the capture clock: ``select[6]`` hangs from two leaf buffers in a row, one of them the rounds' move of a late register's clock, and is clocked 73 ps after the input budget's reference register at FF; the flow had met that hold by 3 ps. Electrical passes. The project's checks on T27: flat insertion delay and skew 563.0 to 647.8 ps (84.8 ps) at SS, 441.2 to 508.8 ps (67.7 ps) at TT, 373.8 to 440.2 ps (66.4 ps) at FF (``make check-clock-tree``, pass); flat setup at SS -23.8 ps (TNS -1.76 ns; T19 -28.7 ps), functional hold +21.8 ps at SS and +5.2 ps at FF, shift mode passing (``make check-flat-timing``).
+
+Trial T28: without the rounds for any gain
+------------------------------------------
+
+T28 repeats T27 without ``ECO_ALL_GAINS``, so that no round moves a register's clock. Routed WNS -28.0 ps, TNS -0.64 ns, hold +7.2 ps at FF (with the gather margin), no router violation, no port register over 35.45 ps (worst +30.8 ps), cell area 20,696 um2. Sign-off (``--only slack``, ``runs/signoff/acc_top_t28.txt``): hold passes at FF in both modes (worst +4.1 ps, a spill input), the first top layout on which it does; setup at SS -37.0 ps on 1,029 endpoints, 7.33 ns in all. The setup misses by class:
+
+::
+
+    class                                                        endpoints   worst
+    u_spill_port.write_slot to the data-slot select copies            4      -37.0 ps
+    u_dispatch.sp_data into u_slice3                                  23      -33.2 ps
+    npu_spill_data to the spill slots' capture registers             814      -30.4 ps
+    u_dispatch.sp_data into u_slice0                                  14      -25.8 ps
+    axi_wready to the AXI4 write data's load enable                   60      -25.5 ps
+    u_slice0/rl_data to the gather registers                          19      -21.7 ps
+    axi_rdata to the read router's pin registers                      44      -21.1 ps
+
+Most failing endpoints are spill inputs, whose capture registers carry the hold cells that the route stage's 20-ps lower minimum input delay asks for (on ``npu_spill_data[661]`` of T27, four HB cells, 235 ps at SS). Their window is short at sign-off whichever way the cells go: hold passes by 4.1 ps and setup misses by 30.4 ps. The input budgets count from a reference register's clock arrival, which the constraints' 5% derates read late for setup and early for hold, against a capture register on another branch of the tree, with no common-path credit: at SS some 60 ps of the window go to the two derated clock paths. Only a shorter insertion delay or a capture register nearer the reference's branch gives that back; neither was tried.
+
+T28's settings became the route stage's defaults (``PORT_EARLY=20``, ``PORT_LATE=20``, ``SLICE_HOLD_MARGIN=20``; ``ECO_ALL_GAINS`` stays available, off), since T28 closes sign-off's hold at a cost of 1.2 ps of worst setup against T19 and with 45 fewer failing endpoints. T28 ran the stage's script with these settings given by the environment; a rebuild of it by ``make`` with the new defaults (four threads, from T19's tree) was not run. Its clocks item was not run; T27's, with the same port-register steps, is in ``runs/signoff/acc_top_t27.txt``.
+
 Summary
 -------
 
@@ -251,3 +314,13 @@ Summary
      - 1,088, 8.1 ns
      - -3.2 ps (7)
      - -25.4 ps
+   * - T27 (trial)
+     - -32.8 ps
+     - 1,079, 8.4 ns
+     - -8.7 ps (2)
+     - -24.2 ps
+   * - T28
+     - -37.0 ps
+     - 1,029, 7.3 ns
+     - +4.1 ps (none)
+     - -28.0 ps

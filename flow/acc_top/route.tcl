@@ -90,8 +90,10 @@ repair_clock_tree -rounds 2 -extract_args [list -ext_model_file $rules]
 # The buffers are held, so that no repair sizes or removes them; the routed repair below then mends hold and
 # setup around them. Trial T23 (PORT_EARLY=20) put 28 buffers ahead of 538 registers: sign-off's port-register
 # skew at SS fell from 39.2 to 37.2 ps (95 registers over instead of 223), with the late gated reload groups
-# still over, while its setup fell from -35.8 to -39.2 ps and hold at FF from -0.07 to -3.2 ps. The step is off
-# by default (PORT_EARLY=0); the report at the end of the stage stays.
+# still over, while its setup fell from -35.8 to -39.2 ps and hold at FF from -0.07 to -3.2 ps. With the step
+# for the late end below and the gather registers' hold margin (trial T28, PORT_EARLY=20 and PORT_LATE=20 from
+# T19's tree), this stage reads no port register over 35.45 ps (worst +30.8 ps), and sign-off's hold passes at
+# FF with setup at SS -37.0 ps (T19: -35.8 ps), so both steps are on by default; 0 turns either off.
 proc escaped_name {name} {
     string map {[ \\[ ] \\]} $name
 }
@@ -218,8 +220,99 @@ proc delay_early_port_registers {early cell} {
     return $added
 }
 
-if {[setting PORT_EARLY 0] > 0} {
-    if {[delay_early_port_registers [setting PORT_EARLY 0] $clock_buffer] > 0} {
+# The late end is gated port registers, the reload groups and the spill slots, whose clock gates hang one buffer
+# too deep for the time behind them (on T19 two reload groups 31 to 35 ps after the mean by this stage's
+# extraction, 37 to 39 ps by sign-off's). For each clock gate whose port registers stand on average more than
+# PORT_LATE ps after the mean, and none of them before it, the gate's clock pin moves from its buffer's output
+# to that buffer's input, one stage nearer the tap. Only clock gates move; no clock cell is added or removed.
+proc gate_of_leaf {net} {
+    # Walks up from a leaf net through buffers to the clock gate that drives the tree, if any.
+    set steps 0
+    while {$net ne "NULL" && $steps < 8} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|HB|INV)} $master] || [string match INV* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        incr steps
+    }
+    return ""
+}
+
+proc advance_late_port_gates {late} {
+    set_mode func
+    set pins [port_register_clock_pins core_clk]
+    if {![llength $pins]} {
+        error "no port register of core_clk found"
+    }
+    lassign [port_register_arrivals $pins] mean by_net
+    set block [ord::get_db_block]
+    # Offsets from the mean of the port registers below each clock gate.
+    set offsets {}
+    dict for {net members} $by_net {
+        set gate [gate_of_leaf [$block findNet $net]]
+        if {$gate eq ""} {
+            continue
+        }
+        foreach member $members {
+            lassign $member pin arrival
+            dict lappend offsets [$gate getName] [expr {$arrival - $mean}]
+        }
+    }
+    set moved 0
+    global_route -start_incremental
+    dict for {name values} $offsets {
+        set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set low [tcl::mathfunc::min {*}$values]
+        if {$offset <= $late || $low <= 0.0} {
+            continue
+        }
+        set gate [$block findInst $name]
+        set clock_pin [$gate findITerm CLK]
+        set clock_net [$clock_pin getNet]
+        set driver ""
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            puts [format "  %s: %d port registers at %+.1f ps, no buffer ahead of it" $name [llength $values] $offset]
+            continue
+        }
+        set upper [[$driver findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        incr moved
+        puts [format "  %s: %d port registers at %+.1f ps (earliest %+.1f), clock from %s to %s" $name \
+            [llength $values] $offset $low [$clock_net getName] [$upper getName]]
+    }
+    global_route -end_incremental
+    puts "Port registers: $moved clock gates moved one stage up"
+    return $moved
+}
+
+if {[setting PORT_EARLY 20] > 0 || [setting PORT_LATE 20] > 0} {
+    set changed 0
+    if {[setting PORT_EARLY 20] > 0} {
+        incr changed [delay_early_port_registers [setting PORT_EARLY 20] $clock_buffer]
+    }
+    if {[setting PORT_LATE 20] > 0} {
+        incr changed [advance_late_port_gates [setting PORT_LATE 20]]
+    }
+    if {$changed > 0} {
         detailed_route -output_drc [file join $out_dir 5_route.drc.rpt]
         extract_parasitics -for_timing -ext_model_file $rules
         port_register_arrivals [port_register_clock_pins core_clk]
@@ -242,11 +335,32 @@ foreach mode {shift func} {
     set_mode $mode
     set_input_delay {*}[at_mean_arrival core_clk] -min -20 $core_scan_in
 }
+# Sign-off read hold from the slices' reload data into the gather registers 27 ps worse than this stage on run
+# T19 (u_slice2/rl_data[633], -0.07 ps against +26.9 ps), all of it in the clock arrivals over the trunk. With
+# SLICE_HOLD_MARGIN (default 20 ps), those capture registers take that much more hold uncertainty in the routed
+# repair; on trial T27 sign-off read no hold miss there (0 turns it off).
+if {[setting SLICE_HOLD_MARGIN 20] > 0} {
+    set_mode func
+    set gather_clocks [get_pins -quiet u_reload_side.u_reload_port.g_gathered*captured*/CLK]
+    if {![llength $gather_clocks]} {
+        error "no gather register found for SLICE_HOLD_MARGIN"
+    }
+    set_clock_uncertainty -hold [expr {8 + [setting SLICE_HOLD_MARGIN 20]}] $gather_clocks
+    puts "gather registers: [llength $gather_clocks] clock pins with [setting SLICE_HOLD_MARGIN 20] ps more hold margin"
+}
 # The scan controls are held constant in both modes, so their nets are repaired for slew only when asked.
 # Six rounds: on run T18's tree, three left WNS at -47.5 ps and TNS at -2.25 ns, and six, whose last rounds
 # take up the ends within reach, -41.8 ps and -1.44 ns (trial T18b).
+# ECO_ALL_GAINS=1 lets the rounds route for any gain and, at the end of a narrow miss, shorten late nets that go
+# round and move the clocks of late registers. On trial T27 it took the routed WNS from -28.0 to -24.2 ps and
+# sign-off's setup from -37.0 to -32.8 ps, but a moved clock left hold at FF 8.7 ps short on npu_reload_ready at
+# sign-off, where this stage had met it, so it stays off by default.
+set routed_options {}
+if {[setting ECO_ALL_GAINS 0]} {
+    lappend routed_options -all_gains
+}
 repair_routed_timing -rounds [setting ECO_ROUNDS 6] -setup_margin [setting ROUTED_SETUP_MARGIN 0] -hold_margin 3 \
-    -extract_args [list -ext_model_file $rules] -design_args {-case_ports -slew_margin 10}
+    -extract_args [list -ext_model_file $rules] -design_args {-case_ports -slew_margin 10} {*}$routed_options
 
 filler_placement $filler_masters
 global_connect
