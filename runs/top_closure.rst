@@ -251,7 +251,7 @@ Both take T19's tree (``make``'s 4_cts of commit ``7a3acf6``) through the route 
     router violations           0            0            0
     cell area (um2)             20,578       20,611       20,664
 
-Sign-off (``--only``, ``runs/signoff/acc_top_t27.txt``) on T27: setup at SS -32.8 ps on 1,079 endpoints, 8.40 ns in all (T19: -35.8 ps, 1,074, 8.23 ns), the worst now ``u_spill_port.write_slot`` to the data-slot select copies, the same framing path from the other slot register; hold at FF -8.7 ps on two endpoints, ``npu_reload_ready`` to ``u_reload_side.u_reload_port.select[6]`` and a spill input (-1.2 ps), while the slices' reload data into the gather registers no longer misses. The hold miss on ``npu_reload_ready`` lies in the capture clock: ``select[6]`` hangs from two leaf buffers in a row, one of them the rounds' move of a late register's clock, and is clocked 73 ps after the input budget's reference register at FF; the flow had met that hold by 3 ps. Electrical passes. The project's checks on T27: flat insertion delay and skew 563.0 to 647.8 ps (84.8 ps) at SS, 441.2 to 508.8 ps (67.7 ps) at TT, 373.8 to 440.2 ps (66.4 ps) at FF (``make check-clock-tree``, pass); flat setup at SS -23.8 ps (TNS -1.76 ns; T19 -28.7 ps), functional hold +21.8 ps at SS and +5.2 ps at FF, shift mode passing (``make check-flat-timing``).
+Sign-off (``--only``, ``runs/signoff/acc_top_t27.txt``) on T27: setup at SS -32.8 ps on 1,079 endpoints, 8.40 ns in all (T19: -35.8 ps, 1,074, 8.23 ns), the worst now ``u_spill_port.write_slot`` to the data-slot select copies, the same framing path from the other slot register; hold at FF -8.7 ps on two endpoints, ``npu_reload_ready`` to ``u_reload_side.u_reload_port.select[6]`` and a spill input (-1.2 ps), while the slices' reload data into the gather registers no longer misses. Sign-off's ``clocks`` item passes every one of its items at every corner, port-register skew among them, for the first time on the top (T19: 223 of 4,884 port registers over at SS; T23: 95); it fails only on its pending row, which no longer has anything under it. The hold miss on ``npu_reload_ready`` lies in the capture clock: ``select[6]`` hangs from two leaf buffers in a row, one of them the rounds' move of a late register's clock, and is clocked 73 ps after the input budget's reference register at FF; the flow had met that hold by 3 ps. Electrical passes. The project's checks on T27: flat insertion delay and skew 563.0 to 647.8 ps (84.8 ps) at SS, 441.2 to 508.8 ps (67.7 ps) at TT, 373.8 to 440.2 ps (66.4 ps) at FF (``make check-clock-tree``, pass); flat setup at SS -23.8 ps (TNS -1.76 ns; T19 -28.7 ps), functional hold +21.8 ps at SS and +5.2 ps at FF, shift mode passing (``make check-flat-timing``).
 
 Trial T28: without the rounds for any gain
 ------------------------------------------
@@ -271,7 +271,7 @@ T28 repeats T27 without ``ECO_ALL_GAINS``, so that no round moves a register's c
 
 Most failing endpoints are spill inputs, whose capture registers carry the hold cells that the route stage's 20-ps lower minimum input delay asks for (on ``npu_spill_data[661]`` of T27, four HB cells, 235 ps at SS). Their window is short at sign-off whichever way the cells go: hold passes by 4.1 ps and setup misses by 30.4 ps. The input budgets count from a reference register's clock arrival, which the constraints' 5% derates read late for setup and early for hold, against a capture register on another branch of the tree, with no common-path credit: at SS some 60 ps of the window go to the two derated clock paths. Only a shorter insertion delay or a capture register nearer the reference's branch gives that back; neither was tried.
 
-T28's settings became the route stage's defaults (``PORT_EARLY=20``, ``PORT_LATE=20``, ``SLICE_HOLD_MARGIN=20``; ``ECO_ALL_GAINS`` stays available, off), since T28 closes sign-off's hold at a cost of 1.2 ps of worst setup against T19 and with 45 fewer failing endpoints. T28 ran the stage's script with these settings given by the environment; a rebuild of it by ``make`` with the new defaults (four threads, from T19's tree) was not run. Its clocks item was not run; T27's, with the same port-register steps, is in ``runs/signoff/acc_top_t27.txt``.
+T28's settings became the route stage's defaults (``PORT_EARLY=20``, ``PORT_LATE=20``, ``SLICE_HOLD_MARGIN=20``; ``ECO_ALL_GAINS`` stays available, off), since T28 closes sign-off's hold at a cost of 1.2 ps of worst setup against T19 and with 45 fewer failing endpoints. T28 ran the stage's script with these settings given by the environment; a rebuild of it by ``make`` with the new defaults (four threads, from T19's tree) was not run. Its clocks item was not run; T27's, with the same port-register steps, passes (``runs/signoff/acc_top_t27.txt``), and the pending row for it is removed.
 
 Summary
 -------
