@@ -256,7 +256,7 @@ Sign-off (``--only``, ``runs/signoff/acc_top_t27.txt``) on T27: setup at SS -32.
 Trial T28: without the rounds for any gain
 ------------------------------------------
 
-T28 repeats T27 without ``ECO_ALL_GAINS``, so that no round moves a register's clock. Routed WNS -28.0 ps, TNS -0.64 ns, hold +7.2 ps at FF (with the gather margin), no router violation, no port register over 35.45 ps (worst +30.8 ps), cell area 20,696 um2. Sign-off (``--only slack``, ``runs/signoff/acc_top_t28.txt``): hold passes at FF in both modes (worst +4.1 ps, a spill input), the first top layout on which it does; setup at SS -37.0 ps on 1,029 endpoints, 7.33 ns in all. The setup misses by class:
+T28 repeats T27 without ``ECO_ALL_GAINS``, so that no round moves a register's clock. Routed WNS -28.0 ps, TNS -0.64 ns, hold +7.2 ps at FF (with the gather margin), no router violation, no port register over 35.45 ps (worst +30.8 ps), cell area 20,696 um2; flat timing (``make check-flat-timing``) setup at SS -27.4 ps (TNS -1.82 ns), hold +21.8 ps at SS and +5.2 ps at FF; flat clock tree 563.0 to 647.8 ps at SS (84.8 ps), 441.6 to 508.9 ps at TT (67.2 ps), 374.3 to 440.3 ps at FF (66.0 ps), and the routed netlist proved equal to the RTL (``make eq-acc_top``, EQUIVALENT). Sign-off (``--only slack``, ``runs/signoff/acc_top_t28.txt``): hold passes at FF in both modes (worst +4.1 ps, a spill input), the first top layout on which it does; setup at SS -37.0 ps on 1,029 endpoints, 7.33 ns in all. The setup misses by class:
 
 ::
 
