@@ -211,7 +211,7 @@ Port-register skew missed on T19 at both ends by the flow's extraction: the AXI4
 By the flow's own figures T23 gains 3.7 ps of routed WNS and 3.6 ps of flat setup, for 0.2 ns more routed TNS. Sign-off's port-register skew at SS fell from 39.2 to 37.2 ps and from 223 to 95 registers over the limit, but still fails: the early end is mended, and the late end is the two gated reload groups of lane 0 and lane 1, group 5 (their clock gates' nets ``_033362_`` and ``_033363_``), 37 ps after a mean of 645.8 ps by sign-off and 31 ps after it by the flow. Sign-off's worst setup path moved to the spill broadcast into ``u_slice3`` (``u_dispatch.sp_data[922]``, -39.2 ps; the spill tile path is now -31.4 ps against -35.8 on T19), and its hold misses are the slice-to-gather paths above. T23 was not taken: sign-off's setup lost 3.4 ps and its hold 3.1 ps, and the clocks item still fails. The step stays in the route stage, off by default (``PORT_EARLY=0``); the late groups need to be clocked earlier, for example by driving their clock gates from an earlier point of their tap's tree, which was not tried.
 
 The kit's reading of the trunk in the flow's timer
--------------------------------------------------
+--------------------------------------------------
 
 T19's final top, rebuilt by ``make`` from commit ``7a3acf6`` (four threads: the flow's figures equal T19's, routed WNS -29.1 ps, TNS -0.66 ns, hold +5.2 ps, 213 port registers over), was timed three ways in one session of the flow's timer with the plain functional constraints (without the route stage's lowered minimum input delays): with the flow's extraction; with the flow's extraction and then the 30 trunk nets of the rule ``clock_trunk`` read from a SPEF of OpenROAD's extractor with the kit's rules, so that only the trunk is read at the one width of the rules; and with that SPEF for every net.
 
