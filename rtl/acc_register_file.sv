@@ -256,6 +256,20 @@ module acc_register_file (
     end
   end
 
+  // STATUS
+  // The swap pulse (count_layer) clears the layer hold at once, and the size table turns the spill context at
+  // the next edge, so bit 1 stays high for that one cycle: a read sees the old context with bit 1 high or the
+  // new one, never the old one with bit 1 low.
+  logic swap_settling;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      swap_settling <= 1'b0;
+    end else begin
+      swap_settling <= count_layer;
+    end
+  end
+
   // READ DATA
   // The read data changes only while the acknowledge is low, so the front end samples a stable word.
   logic [31:0] read_value;
@@ -264,7 +278,7 @@ module acc_register_file (
     read_value = '0;
     case (access_index)
       INDEX_ID:         read_value = IDENTITY;
-      INDEX_STATUS:     read_value = {30'd0, layer_hold, spill_ctx};
+      INDEX_STATUS:     read_value = {30'd0, layer_hold || swap_settling, spill_ctx};
       INDEX_BASE0_LO:   read_value = {base0[19:0], 12'd0};
       INDEX_BASE0_HI:   read_value = {24'd0, base0[27:20]};
       INDEX_LIMIT0:     read_value = {6'd0, limit0};

@@ -59,8 +59,16 @@ module acc_request_path (
 
   assign address_units = {base, 7'b0} + {9'b0, result_entry[25:0]};
 
+  // An AXI4 burst stays within one 4 KiB page (128 units of 32 bytes), and BASE is page aligned, so an entry
+  // whose block runs past the end of its page is not read and returns as an error, as an invalid entry does.
+  logic crosses_page;
+  logic [7:0] block_end;
+
+  assign block_end = {1'b0, result_entry[6:0]} + {3'b0, result_entry[30:26]};
+  assign crosses_page = block_end[7];
+
   assign incoming_slice = result_tag[4:3];
-  assign incoming_error = !result_hit || result_uncorrectable;
+  assign incoming_error = !result_hit || result_uncorrectable || crosses_page;
   assign incoming = {result_tag[2:0], result_entry[30:26], result_entry[31], incoming_error, address_units};
 
   // ECC COUNTS
@@ -145,10 +153,10 @@ module acc_request_path (
     assign read_request[s] = head_present && head_described && !head_entry[s][35] && (outstanding[s] < 3'(MAX_OUTSTANDING)) && paced;
 
     // READ PACING
-    // A slice decodes one tile in 32 cycles, so while it has a read outstanding its next read waits until
-    // 32 cycles after the last one. Bunched reads would otherwise fill its reload input and hold the read
-    // data of all four slices.
-    assign paced = (spacing[s] == 5'd0) || (outstanding[s] == 3'd0);
+    // A slice decodes one tile in 32 cycles, so its next read waits until 32 cycles after the last one,
+    // whether or not that read has returned. Bunched reads would otherwise fill its reload input and hold the
+    // read data of all four slices.
+    assign paced = spacing[s] == 5'd0;
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
