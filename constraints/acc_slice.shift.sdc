@@ -4,8 +4,13 @@ set_clock_uncertainty -setup 21 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # MODE
-# Scan shift holds the scan enable high, so every scan flop loads its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift holds the scan enable high, so every scan flop loads its scan input and every clock gate is open.
+# The flow's timer passes no clock edge through a clock gate whose scan enable is held at 1, and would leave every
+# register behind a gate untimed, so the flow and the flat check set shift_scan_en_free before reading this file:
+# the scan enable then stays free and both the scan and the data inputs of every flop are timed.
+if {![info exists ::shift_scan_en_free] || !$::shift_scan_en_free} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

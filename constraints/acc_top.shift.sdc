@@ -6,7 +6,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
 # Scan shift holds both scan controls high, so every scan flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# The flow's timer passes no clock edge through a clock gate whose scan enable is held at 1, and would leave every
+# register behind a gate untimed, so the flow and the flat check set shift_scan_en_free before reading this file:
+# the scan enable then stays free and both the scan and the data inputs of every flop are timed.
+set_case_analysis 1 [get_ports scan_mode]
+if {![info exists ::shift_scan_en_free] || !$::shift_scan_en_free} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

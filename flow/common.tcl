@@ -130,7 +130,10 @@ proc set_wires {} {
 
 # CONSTRAINTS
 # Both modes are timed in one session, so that repairs also see the scan shift paths, which the functional
-# mode's case analysis turns off. The functional scenes keep the corner names slow and fast.
+# mode's case analysis turns off. The functional scenes keep the corner names slow and fast. The shift mode
+# leaves the scan enable free (shift_scan_en_free), since with it held at 1 the timer passes no clock through
+# the clock gates and repairs would not see the registers behind them.
+set ::shift_scan_en_free 1
 set shift_sdc_file [setting SHIFT_SDC [file join $repo_dir constraints $level.shift.sdc]]
 
 proc read_constraints {} {

@@ -23,14 +23,12 @@ repair_timing -setup_margin 0 -hold_margin [setting HOLD_MARGIN 6]
 buffer_inputs
 
 # SCAN ENABLE SLEW
-# The scan enable is held constant in both modes, so the timer gives its tree no slew and repair passes it by,
-# while sign-off still checks its slew (388 ps against 320 at SS on one inverter). The case analysis is lifted
-# for one slew repair, and the constraints are read again after it.
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-}
+# The functional mode holds the scan enable constant, so the timer gives its tree no slew there and repair
+# passes it by, while sign-off still checks its slew (388 ps against 320 at SS on one inverter). The shift mode
+# leaves it free; the functional case analysis is lifted for one slew repair, and the constraints are read
+# again after it.
 set_mode func
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 read_constraints
 
