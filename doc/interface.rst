@@ -300,7 +300,7 @@ Each context has a bump pointer in 32-byte units, set to zero by reset and whene
 2. If ``pointer + W`` exceeds the context's LIMIT register, the block is not written to DRAM, the pointer keeps the value it had before step 1, the tile's valid bit is cleared at its turn and LIMIT_DROPS counts it.
 3. Otherwise the block is written at byte address ``BASE + 32 x pointer`` with AWID equal to the slice number and AWLEN equal to ``W - 1``, and the pointer advances by ``W``.
 
-Offsets are therefore a function of the tile sequence alone. BASE and LIMIT must be written while the codec is idle.
+Offsets are therefore a function of the tile sequence alone. BASE and LIMIT must be written while the codec is idle, that is, with no tile open at the spill port, every spilled tile's write response received or its drop counted, every requested tile returned and STATUS bit 1 low.
 
 Table update
 ~~~~~~~~~~~~
@@ -317,8 +317,9 @@ A request names a slot (five bits, slice and slot within the slice) and a tile i
 
 Each accepted request reads the tile's entry from the reload context.
 
-* If the entry is valid and clean or corrected, the codec issues one read burst with ARID equal to the slice number, ARADDR equal to ``BASE + 32 x offset`` and ARLEN equal to words minus one. Corrected lookups count in ECC_CORRECTED.
+* If the entry is valid and clean or corrected and its block stays within one 4 KiB page, the codec issues one read burst with ARID equal to the slice number, ARADDR equal to ``BASE + 32 x offset`` and ARLEN equal to words minus one. Corrected lookups count in ECC_CORRECTED.
 * If the entry is not valid, or uncorrectable (counted in ECC_UNCORRECTABLE), no read is issued, and the tile returns as eight beats with ``npu_reload_error`` set. An invalid entry is not checked and counts in no ECC counter.
+* If the entry's block would cross a 4 KiB page, that is, if ``(offset mod 128) + words > 128``, no read is issued either, and the tile returns as eight beats with ``npu_reload_error`` set. Only a register write can make such an entry.
 * An entry with the raw flag and a length other than 32 words (only a register write can make one) is read as it stands, and the decoder returns the tile with the error flag.
 
 Without contention ``axi_arvalid`` rises at most seven cycles after the cycle in which the request is accepted. Each slice may have up to six reads outstanding. Read addresses are issued round-robin over the slices' request queues.
@@ -344,7 +345,7 @@ Register port
 
 A register access is a four-phase handshake on ``reg_clk``. The master sets ``csr_addr``, ``csr_we`` and ``csr_wdata`` and raises ``csr_req``. The codec performs the access and raises ``csr_ack``, with ``csr_rdata`` valid for a read while ``csr_ack`` is high. The master then lowers ``csr_req`` and the codec lowers ``csr_ack``, after which a new access may start. The inputs must not change while ``csr_req`` is high.
 
-Registers live in the ``core_clk`` domain. An access therefore completes only while the codec is out of reset.
+Registers live in the ``core_clk`` domain. An access therefore completes only while the codec is out of reset, and then ``csr_ack`` rises at most 20 cycles of ``reg_clk`` after ``csr_req`` rises, or after the third rising edge of ``reg_clk`` after ``reg_rst_n`` rises if that is later.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +437,7 @@ Registers live in the ``core_clk`` domain. An access therefore completes only wh
    * - 0x088
      - TABLE_INFO
      - RO
-     - of the last read: bits 6 to 0 stored check bits, bit 8 valid, bit 9 corrected, bit 10 uncorrectable
+     - of the last read: bits 6 to 0 stored check bits, bit 8 valid, bit 9 corrected, bit 10 uncorrectable. Bits 9 and 10 give the SEC-DED outcome of the stored word whether or not the entry is valid
    * - 0x08C
      - TABLE_CMD
      - WO
@@ -452,7 +453,7 @@ Registers live in the ``core_clk`` domain. An access therefore completes only wh
 
 A TABLE_CMD read counts in no ECC counter, and after an uncorrectable read TABLE_DATA holds the stored data as it is.
 
-RW registers reset to zero, so LIMIT0 and LIMIT1 drop every block until software sets them. RC counters are 32 bits, read as they are, stop at all ones, and clear on any write. A clear in the same cycle as an event wins, and that event is not counted. Other addresses read zero and ignore writes. A TABLE_CMD access is acknowledged after the SRAM access is done. The INJECT mask applies while it is not zero, to table writes by the codec and by TABLE_CMD alike.
+RW registers reset to zero, so LIMIT0 and LIMIT1 drop every block until software sets them. RC counters are 32 bits, read as they are, stop at all ones, and clear on any write. SPILL_TILES counts a tile when it is dispatched, LIMIT_DROPS a tile at its allocation, WRITE_ERRORS a tile at its table update, the ECC counters a lookup, LAYERS a swap, and the other counters the transfer at the ports. A counter holds an event from the sixth rising edge of ``core_clk`` after it, where a lookup is counted from the acceptance of its request, or from the end of the request's wait if it waited. A clear in the same cycle as an event wins, and that event is not counted. Other addresses read zero and ignore writes. Bits outside the listed fields read zero and ignore writes, and TABLE_CMD reads zero. A TABLE_CMD access is acknowledged after the SRAM access is done. The INJECT mask applies while it is not zero, to table writes by the codec and by TABLE_CMD alike.
 
 A register access and a codec table update can meet on one entry. The SRAM serves codec updates first, so a TABLE_CMD write in the same cycle as an update of the same entry is written after it and stands. A TABLE_CMD read in that cycle returns the updated entry.
 
@@ -476,7 +477,7 @@ Each reset is synchronised in its own clock domain by two flops, assertion and r
 
 The SRAM contents are kept, and the valid vectors make them unreachable.
 
-From the second rising edge of ``core_clk`` after ``core_rst_n`` falls until the codec has left reset, ``npu_spill_ready``, ``npu_req_ready``, ``npu_reload_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid`` and ``axi_rready`` are low. They fall at a clock edge, never between edges, so the NPU can sample them flop to flop. Once the codec has been reset, ``axi_wlast`` and ``npu_reload_error`` are low until their next beat. A transfer accepted before that edge is taken by logic that is still running, and is then lost with the rest of the codec's state. The codec leaves reset, and ``npu_spill_ready`` and ``npu_req_ready`` may rise, no later than the eighth rising edge of ``core_clk`` after ``core_rst_n`` rises. A transfer offered in the first cycle after the rise waits for ready.
+From the second rising edge of ``core_clk`` after ``core_rst_n`` falls until the codec has left reset, ``npu_spill_ready``, ``npu_req_ready``, ``npu_reload_valid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``axi_arvalid`` and ``axi_rready`` are low. They fall at a clock edge, never between edges, so the NPU can sample them flop to flop. Once the codec has been reset, ``axi_wlast`` and ``npu_reload_error`` are low until their next beat. A transfer accepted before that edge is taken by logic that is still running, and is then lost with the rest of the codec's state. The codec leaves reset, and ``npu_spill_ready`` and ``npu_req_ready`` rise, no later than the eighth rising edge of ``core_clk`` after ``core_rst_n`` rises. A transfer offered in the first cycle after the rise waits for ready.
 
 The NoC's AXI4 port must be reset with ``core_rst_n``, because an AXI4 burst cannot be abandoned. Likewise ``csr_ack`` is low from the second rising edge of ``reg_clk`` after ``reg_rst_n`` falls until the front end has left reset. At power-up the front end's flops start in an unknown state, and ``csr_ack`` and ``csr_rdata`` are not defined before that edge. A master must not take an acknowledge there. A request raised earlier and held high through the reset is performed once the front end has left reset.
 
@@ -505,13 +506,13 @@ Every exchange across the boundary is a pulse or a word with a valid bit, paced 
      - the top starts a tile on a slice only with 8 credits in hand
    * - block descriptors (``cw_desc_valid``, ``cw_desc_len``, ``cw_desc_raw``)
      - 4, returned by ``cw_desc_credit``
-     - one descriptor per tile, in the slice's coding order
+     - one descriptor per tile, in the slice's coding order. ``cw_desc_len`` carries the block's words minus one, and the top may return a credit as soon as it has taken the descriptor
    * - block words (``cw_pull``, ``cw_data_valid``, ``cw_data``)
      - none
      - the top pulls a word at a time, and the slice returns the words of its blocks in order
    * - reload descriptors (``cr_desc_*``)
      - 8, returned by ``cr_desc_credit``
-     - one per request to the slice, in acceptance order; ``cr_desc_error`` means no words follow
+     - one per request to the slice, in acceptance order; ``cr_desc_len`` carries the block's words minus one, and ``cr_desc_error`` means no words follow
    * - read words (``cr_data_valid``, ``cr_data``, ``cr_data_error``)
      - 16 words, returned by ``cr_data_credit``
      - the words of each read in order
