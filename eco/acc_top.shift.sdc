@@ -10,7 +10,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # register behind a gate untimed, so the flow and the flat check set shift_scan_en_free before reading this file:
 # the scan enable then stays free and both the scan and the data inputs of every flop are timed.
 set_case_analysis 1 [get_ports scan_mode]
-if {![info exists ::shift_scan_en_free] || !$::shift_scan_en_free} {
+set scan_en_free [expr {[info exists ::shift_scan_en_free] && $::shift_scan_en_free}]
+if {!$scan_en_free} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -93,3 +94,8 @@ set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # As above for the acknowledge and read data towards reg_clk.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# A free scan enable also reaches chain 35's flops on reg_clk. It is driven against core_clk like the other scan
+# controls and is static through a shift, so the handshake's bound of 709 ps does not apply to it.
+if {$scan_en_free} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
