@@ -93,7 +93,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
+      "+test=latency,reloadrate +seed=2",
       "+test=layers,lateread +seed=3",
       "+test=resets,resetports +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=errors +seed=5",

@@ -816,6 +816,7 @@ module acc_tb;
           "xcheck": test_xcheck();
           "powerup": test_powerup();
           "resetports": test_resetports();
+          "reloadrate": test_reloadrate();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         finish_run();

@@ -1593,3 +1593,123 @@ task automatic test_resetports();
   wait_idle(6000, "resetports final traffic");
   check_counters("resetports final", 0);
 endtask
+
+// The NoC model and the stream drivers as a run starts them, for a test that follows another in the same run.
+task automatic default_settings();
+  u_memory.read_latency = 16;
+  u_memory.awready_percent = 100;
+  u_memory.wready_percent = 100;
+  u_memory.arready_percent = 100;
+  u_memory.rvalid_percent = 100;
+  u_memory.b_delay_max = 4;
+  u_memory.r_interleave = 0;
+  u_memory.r_reorder = 1;
+  u_memory.b_hold = 0;
+  u_memory.r_hold = 0;
+  u_memory.reset_lag = 0;
+  u_memory.id_errors.delete();
+  u_memory.clear_error_ranges();
+  u_reload.ready_percent = 100;
+  u_reload.low_run_max = 0;
+  u_spill.gap_percent = 0;
+  u_request.gap_percent = 0;
+  u_request.hold = 0;
+endtask
+
+// RELOAD RATE
+// One layer of 4:1 tiles, then 512 requests that go to the slices in turn, each slice's slots in turn, with
+// the NoC's read data back a fixed number of cycles after each read address. The rate is taken between the
+// eighth and the seventh eighth of the returned tiles. Latencies and orders come from plusargs, so that a
+// longer sweep can run outside the sign-off runs: whole bursts in random ID order (whole), beats of random IDs
+// interleaved (beats), or whole bursts in the order of their read addresses (ordered).
+
+// Four slices at one tile in 32 cycles give 8.0, and the 0.1 allows for the edges of the window.
+localparam real RATE_LIMIT = 8.1;
+
+function automatic void split_list(input string text, output string items [$]);
+  int start;
+  items.delete();
+  start = 0;
+  for (int i = 0; i <= text.len(); i++) begin
+    if (i == text.len() || text[i] == ",") begin
+      if (i > start) begin
+        items.push_back(text.substr(start, i - 1));
+      end
+      start = i + 1;
+    end
+  end
+endfunction
+
+task automatic test_reloadrate();
+  localparam int LAYER_TILES = 128;
+  localparam int REQUESTS = 512;
+  string latency_text;
+  string order_text;
+  string latencies [$];
+  string orders [$];
+  latency_text = "1";
+  order_text = "whole";
+  if ($value$plusargs("rate_latencies=%s", latency_text)) begin
+  end
+  if ($value$plusargs("rate_orders=%s", order_text)) begin
+  end
+  split_list(latency_text, latencies);
+  split_list(order_text, orders);
+  default_settings();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  for (int i = 0; i < LAYER_TILES; i++) begin
+    spill(i, codec::tile_smooth(), i == LAYER_TILES - 1);
+  end
+  wait_idle(8 * LAYER_TILES + 4000, "reloadrate spill");
+
+  foreach (orders[k]) begin
+    foreach (latencies[j]) begin
+      int latency;
+      int first;
+      int from;
+      int to;
+      real rate;
+      latency = latencies[j].atoi();
+      case (orders[k])
+        "whole": begin
+          u_memory.r_interleave = 0;
+          u_memory.r_reorder = 1;
+        end
+        "beats": begin
+          u_memory.r_interleave = 1;
+          u_memory.r_reorder = 1;
+        end
+        "ordered": begin
+          u_memory.r_interleave = 0;
+          u_memory.r_reorder = 0;
+        end
+        default: begin
+          fail($sformatf("reloadrate: unknown read order %s", orders[k]));
+          return;
+        end
+      endcase
+      u_memory.read_latency = latency;
+      first = u_scoreboard.reload_done_cycles.size();
+      for (int i = 0; i < REQUESTS; i++) begin
+        u_request.push(8 * (i % 4) + (i / 4) % 8, i % LAYER_TILES);
+      end
+      wait_idle(40 * REQUESTS + 4000, "reloadrate");
+      if (u_scoreboard.reload_done_cycles.size() != first + REQUESTS) begin
+        fail($sformatf("reloadrate: %0d tiles returned for %0d requests", u_scoreboard.reload_done_cycles.size() - first,
+                       REQUESTS));
+        return;
+      end
+      from = first + REQUESTS / 8;
+      to = first + REQUESTS - REQUESTS / 8;
+      rate = real'(u_scoreboard.reload_done_cycles[to] - u_scoreboard.reload_done_cycles[from]) / real'(to - from);
+      note($sformatf("reloadrate: read latency %0d, %s: %0.2f cycles a tile", latency,
+                     (orders[k] == "whole") ? "whole bursts in random order" :
+                     (orders[k] == "beats") ? "beats of random IDs interleaved" : "bursts in address order", rate));
+      if (rate > RATE_LIMIT) begin
+        fail($sformatf("reloadrate: %0.2f cycles a tile at a read latency of %0d (%s), above %0.1f", rate, latency,
+                       orders[k], RATE_LIMIT));
+      end
+    end
+  end
+  check_counters("reloadrate", 0);
+endtask
