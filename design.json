@@ -94,7 +94,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=latency,reloadrate +seed=2",
-      "+test=layers,lateread +seed=3",
+      "+test=layers,lateread,statusswap +seed=3",
       "+test=resets,resetports +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=errors +seed=5",
       "+test=respill +seed=6",

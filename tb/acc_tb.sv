@@ -817,6 +817,8 @@ module acc_tb;
           "powerup": test_powerup();
           "resetports": test_resetports();
           "reloadrate": test_reloadrate();
+          "statusswap": test_statusswap();
+          "statuslayers": test_statuslayers();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         finish_run();

@@ -43,6 +43,7 @@ module acc_tb_axi_memory
   bit b_hold = 0;                        // no B response is given while set
   bit r_hold = 0;                        // no R beat is given while set
   int reset_lag = 0;                     // edges by which the NoC's own reset follows rst_n, at most 16
+  int b_delays [$];                      // cycles from a burst's last W beat to its B response, one a burst, in place of b_delay_max
 
   typedef struct {
     longint unsigned low;
@@ -243,7 +244,11 @@ module acc_tb_axi_memory
                               (id_writes[burst.id] % 3 == 1) ? RESP_SLVERR : RESP_DECERR;
         end
         id_writes[burst.id]++;
-        response.ready_cycle = cycle + 1 + random_below(b_delay_max + 1);
+        if (b_delays.size() > 0) begin
+          response.ready_cycle = cycle + longint'(b_delays.pop_front());
+        end else begin
+          response.ready_cycle = cycle + 1 + random_below(b_delay_max + 1);
+        end
         b_queue[burst.id].push_back(response);
         writes_done++;
       end

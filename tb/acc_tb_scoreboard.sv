@@ -156,6 +156,8 @@ module acc_tb_scoreboard
   bit  ar_pending = 0;
   longint unsigned reload_done_cycles [$];
   longint unsigned layer_end_cycles [$];
+  realtime layer_end_times [$];          // acceptance of each layer-end beat since the start
+  realtime response_times [$];           // each write response taken since the start
   int  boundary_requests = 0;            // requests accepted in the cycle of a layer-end beat
   int  after_boundary_requests = 0;      // requests accepted in the cycle after one
   longint unsigned last_layer_end_cycle = 0;
@@ -858,6 +860,7 @@ module acc_tb_scoreboard
         on_write_data(axi_wdata, axi_wlast);
       end
       if (axi_bvalid && axi_bready) begin
+        response_times.push_back($realtime);
         on_write_response(int'(axi_bid), axi_bresp);
       end
       if (axi_arvalid && axi_arready) begin
@@ -875,6 +878,7 @@ module acc_tb_scoreboard
         layer++;
         count(COUNT_LAYERS);
         layer_end_cycles.push_back(cycle);
+        layer_end_times.push_back($realtime);
         last_layer_end_cycle = cycle;
         if (request_now) begin
           boundary_requests++;

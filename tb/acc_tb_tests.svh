@@ -1602,6 +1602,7 @@ task automatic default_settings();
   u_memory.arready_percent = 100;
   u_memory.rvalid_percent = 100;
   u_memory.b_delay_max = 4;
+  u_memory.b_delays.delete();
   u_memory.r_interleave = 0;
   u_memory.r_reorder = 1;
   u_memory.b_hold = 0;
@@ -1712,4 +1713,194 @@ task automatic test_reloadrate();
     end
   end
   check_counters("reloadrate", 0);
+endtask
+
+// STATUS AT THE SWAP
+// With one tile a layer, e layer-end beats accepted and s swaps done, STATUS reads {e > s, s % 2}, and the swap
+// of layer e needs the e-th write response. A read may return the value of any instant between the rise of
+// csr_req and that of csr_ack. Counts start at the given history positions.
+function automatic bit status_possible(logic [31:0] value, realtime from_time, realtime to_time, int first_end,
+                                       int first_response);
+  realtime points [$];
+  if (value[31:2] != 0) begin
+    return 0;
+  end
+  points.push_back(from_time);
+  for (int i = first_end; i < u_scoreboard.layer_end_times.size(); i++) begin
+    if (u_scoreboard.layer_end_times[i] >= from_time && u_scoreboard.layer_end_times[i] <= to_time) begin
+      points.push_back(u_scoreboard.layer_end_times[i]);
+    end
+  end
+  for (int i = first_response; i < u_scoreboard.response_times.size(); i++) begin
+    if (u_scoreboard.response_times[i] >= from_time && u_scoreboard.response_times[i] <= to_time) begin
+      points.push_back(u_scoreboard.response_times[i]);
+    end
+  end
+  foreach (points[p]) begin
+    int ends;
+    int responses;
+    ends = 0;
+    responses = 0;
+    for (int i = first_end; i < u_scoreboard.layer_end_times.size(); i++) begin
+      if (u_scoreboard.layer_end_times[i] < points[p] || (p > 0 && u_scoreboard.layer_end_times[i] == points[p])) begin
+        ends++;
+      end
+    end
+    for (int i = first_response; i < u_scoreboard.response_times.size(); i++) begin
+      if (u_scoreboard.response_times[i] < points[p] || (p > 0 && u_scoreboard.response_times[i] == points[p])) begin
+        responses++;
+      end
+    end
+    if (value[1] && ends >= 1 && int'(value[0]) == (ends - 1) % 2) begin
+      return 1;
+    end
+    if (!value[1] && responses >= ends && int'(value[0]) == ends % 2) begin
+      return 1;
+    end
+  end
+  return 0;
+endfunction
+
+// Each layer is one 1-word tile. Its write response is held until a STATUS read has started, and is then let go
+// at a point that moves by one core_clk cycle from layer to layer, from before the rise of csr_req to its
+// acknowledge, so that one read of each pass samples STATUS in the cycle of the swap.
+task automatic test_statusswap();
+  localparam int EARLY = 12;
+  csr_result_t result;
+  int first_end;
+  int first_response;
+  int access_cycles;
+  int passes;
+  int pending_reads;
+  int swapped_reads;
+  int writes_start;
+  int layers;
+  passes = 1;
+  if ($value$plusargs("status_passes=%d", passes)) begin
+  end
+  default_settings();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.b_delay_max = 0;
+  first_end = u_scoreboard.layer_end_times.size();
+  first_response = u_scoreboard.response_times.size();
+  pending_reads = 0;
+  swapped_reads = 0;
+
+  // length of a quiet read
+  u_csr.start(0, REG_STATUS, 0);
+  u_csr.wait_result(result);
+  access_cycles = int'((result.ack_time - result.request_time) / core_period) + 1;
+  note($sformatf("statusswap: a STATUS read takes %0d cycles of core_clk from csr_req to csr_ack", access_cycles));
+
+  u_memory.b_hold = 1;
+  writes_start = u_memory.writes_done;
+  spill(random_below(TILES), tile_t'(0), 1);
+  layers = 1;
+  for (int pass = 0; pass < passes; pass++) begin
+    for (int offset = -EARLY; offset <= access_cycles; offset++) begin
+      realtime reg_edge;
+      realtime start_time;
+      realtime let_go_time;
+      real position;
+      int ends;
+      while (u_memory.writes_done - writes_start < layers) begin
+        @(posedge core_clk);
+      end
+      ends = u_scoreboard.layer_end_times.size() - first_end;
+
+      // csr_req rises at the third reg_clk edge from here, which must fall in the middle of a core_clk cycle,
+      // so that the read and the response see the same cycle boundaries at every offset
+      do begin
+        @(posedge reg_clk);
+        reg_edge = $realtime;
+        position = (reg_edge + 3.0 * reg_period - u_checker.core_edge_time) / core_period;
+        position -= $floor(position);
+      end while (position < 0.2 || position > 0.7);
+      start_time = reg_edge + 2.0 * reg_period + 0.1;
+      let_go_time = reg_edge + 3.0 * reg_period + offset * core_period + 0.05;
+      fork
+        begin
+          #(start_time - $realtime);
+          u_csr.start(0, REG_STATUS, 0);
+        end
+        begin
+          #(let_go_time - $realtime);
+          u_memory.b_hold = 0;
+        end
+      join
+
+      // the next layer's tile waits at the port while the read goes on
+      while (u_scoreboard.response_times.size() - first_response < ends) begin
+        @(posedge core_clk);
+      end
+      u_memory.b_hold = 1;
+      if (pass < passes - 1 || offset < access_cycles) begin
+        spill(random_below(TILES), tile_t'(0), 1);
+        layers++;
+      end
+      u_csr.wait_result(result);
+      if (!status_possible(result.read_data, result.request_time, result.ack_time, first_end, first_response)) begin
+        fail($sformatf("statusswap: STATUS reads %h with the write response let go %0d cycles after csr_req rose, which it never held during the read (%0d layer ends, %0d write responses)",
+                       result.read_data, offset, u_scoreboard.layer_end_times.size() - first_end,
+                       u_scoreboard.response_times.size() - first_response));
+      end
+      if (result.read_data[0] == 1'(ends)) begin
+        swapped_reads++;
+      end else begin
+        pending_reads++;
+      end
+    end
+  end
+  u_memory.b_hold = 0;
+  wait_idle(2000, "statusswap");
+  note($sformatf("statusswap: %0d reads before the swap, %0d after it", pending_reads, swapped_reads));
+  if (pending_reads == 0 || swapped_reads == 0) begin
+    fail("statusswap: the reads did not span the swap");
+  end
+  csr_check(REG_STATUS, "statusswap STATUS at the end");
+  check_counters("statusswap", 0);
+endtask
+
+// Layers of one 1-word tile each, whose write responses come 20 to 79 cycles after their last W beat, with STATUS
+// read back to back until the codec is quiet. Every read must return a value that STATUS held during it.
+task automatic test_statuslayers();
+  localparam int LAYERS = 160;
+  csr_result_t result;
+  int first_end;
+  int first_response;
+  int reads;
+  bit quiet;
+  default_settings();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  first_end = u_scoreboard.layer_end_times.size();
+  first_response = u_scoreboard.response_times.size();
+  u_memory.b_delays.delete();
+  for (int layer = 0; layer < LAYERS; layer++) begin
+    u_memory.b_delays.push_back(20 + layer % 60);
+    spill(layer, tile_t'(0), 1);
+  end
+  reads = 0;
+  quiet = 0;
+  fork
+    begin
+      while (!quiet) begin
+        u_csr.start(0, REG_STATUS, 0);
+        u_csr.wait_result(result);
+        reads++;
+        if (!status_possible(result.read_data, result.request_time, result.ack_time, first_end, first_response)) begin
+          fail($sformatf("statuslayers: STATUS reads %h, which it never held during the read (%0d layer ends, %0d write responses)",
+                         result.read_data, u_scoreboard.layer_end_times.size() - first_end,
+                         u_scoreboard.response_times.size() - first_response));
+        end
+      end
+    end
+    begin
+      wait_spill_done();
+      wait_idle(200 * LAYERS, "statuslayers");
+      quiet = 1;
+    end
+  join
+  note($sformatf("statuslayers: %0d STATUS reads over %0d layer changes", reads, LAYERS));
+  csr_check(REG_STATUS, "statuslayers STATUS at the end");
+  check_counters("statuslayers", 0);
 endtask
