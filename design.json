@@ -96,7 +96,7 @@
       "+test=latency,reloadrate +seed=2",
       "+test=layers,lateread,statusswap +seed=3",
       "+test=resets,resetports +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=errors +seed=5",
+      "+test=errors,pagecross +seed=5",
       "+test=respill +seed=6",
       "+test=oneslice +seed=7",
       "+test=backpressure +seed=8",

@@ -819,6 +819,7 @@ module acc_tb;
           "reloadrate": test_reloadrate();
           "statusswap": test_statusswap();
           "statuslayers": test_statuslayers();
+          "pagecross": test_pagecross();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         finish_run();

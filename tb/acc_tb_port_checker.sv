@@ -224,6 +224,23 @@ module acc_tb_port_checker
     end
   end
 
+  // 4 KIB PAGES
+  // An AXI4 burst must not cross a 4 KiB boundary. Every beat is 32 bytes.
+  function automatic bit crosses_page(logic [39:0] address, logic [7:0] length);
+    return int'(address[11:0]) + 32 * (int'(length) + 1) > 4096;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1) begin
+      if (axi_awvalid === 1'b1 && axi_awready === 1'b1 && crosses_page(axi_awaddr, axi_awlen)) begin
+        fail($sformatf("write burst of %0d beats at %h crosses a 4 KiB page", int'(axi_awlen) + 1, axi_awaddr));
+      end
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1 && crosses_page(axi_araddr, axi_arlen)) begin
+        fail($sformatf("read burst of %0d beats at %h crosses a 4 KiB page", int'(axi_arlen) + 1, axi_araddr));
+      end
+    end
+  end
+
   // FOUR-PHASE RULES
   logic ack_before = 0;
   logic req_before = 0;

@@ -166,6 +166,7 @@ module acc_tb_scoreboard
   int  boundary_moves = 0;               // blocks moved up to a 4 KiB boundary
   int  slot_waits = 0;                   // requests accepted for a busy slot
   int  checked_errors = 0;
+  int  page_crossings = 0;               // lookups of entries that end past their 4 KiB page
   int  round_trips = 0;
   int  dispatch_base = 0;
 
@@ -507,6 +508,12 @@ module acc_tb_scoreboard
       end else begin
         if (status == SECDED_CORRECTED) begin
           count(COUNT_ECC_CORRECTED);
+        end
+
+        // A block that would run past the end of its 4 KiB page is not read, and the tile returns as an error.
+        if (int'(data[6:0]) + int'(data[30:26]) + 1 > 128) begin
+          page_crossings++;
+          return;
         end
         requests[number].lookup_error = 0;
         requests[number].expect_ar = 1;

@@ -1904,3 +1904,102 @@ task automatic test_statuslayers();
   csr_check(REG_STATUS, "statuslayers STATUS at the end");
   check_counters("statuslayers", 0);
 endtask
+
+// PAGE-CROSSING ENTRIES
+// Entries written through the register port into the reload context. Those whose block would run 1 to 31 units
+// past the end of its 4 KiB page are not read and return as error tiles. Those that end exactly at a page end, or
+// inside it, are read. Two entries carry a check-bit error whose correction decides which kind they are.
+task automatic test_pagecross();
+  localparam logic [39:0] BASE = 40'h20_0000_0000;
+  int tiles [$];
+  bit crossing [$];
+  int reads_before;
+  int errors_before;
+  int crossings_before;
+  int reads_due;
+  int errors_due;
+  default_settings();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 16;
+  csr_write(REG_BASE1_LO, {BASE[31:12], 12'h000});
+  csr_write(REG_BASE1_HI, {24'h0, BASE[39:32]});
+
+  // context 1 is the reload context after reset; the first entry is offset 1399, 16 words, 7 units past its page
+  table_write(1, 50, 32'h3C00_0577);
+  tiles.push_back(50);
+  crossing.push_back(1);
+  for (int past = 1; past <= 31; past++) begin
+    int words;
+    int offset;
+    bit raw;
+    words = (past % 8 == 0) ? 32 : random_range(past + 1, 32);
+    raw = past % 8 == 0 || (words == 32 && chance(50));
+    offset = 128 * random_range(0, (1 << 19) - 1) + 128 + past - words;
+    table_write(1, 100 + past, {raw, 5'(words - 1), 26'(offset)});
+    tiles.push_back(100 + past);
+    crossing.push_back(1);
+  end
+
+  // blocks that end at a page end or inside a page, whose tiles must come back whole
+  for (int k = 0; k < 10; k++) begin
+    tile_t tile;
+    tile_t block;
+    int words;
+    int offset;
+    bit raw;
+    words = (k == 0) ? 32 : (k == 1) ? 1 : random_range(1, 31);
+    tile = (words == 32) ? codec::tile_random() : codec::tile_with_words(words);
+    codec::encode_tile(tile, block, words, raw);
+    offset = 128 * random_range(0, (1 << 19) - 1) + 128 - words - ((k < 6) ? 0 : random_range(1, 128 - words));
+    write_block(longint'(BASE) + 32 * longint'(offset), block, words);
+    table_write(1, 200 + k, {raw, 5'(words - 1), 26'(offset)});
+    tiles.push_back(200 + k);
+    crossing.push_back(0);
+  end
+
+  // Single-bit errors. Tile 300 is stored at offset 117 of its page and corrected to 116, where its 12 words end
+  // at the page end. Tile 301 is stored at 112 and corrected to 120, past the end.
+  begin
+    tile_t tile;
+    tile_t block;
+    int words;
+    int offset;
+    bit raw;
+    tile = codec::tile_with_words(12);
+    codec::encode_tile(tile, block, words, raw);
+    offset = 128 * 77 + 128 - words;
+    if (words != 12) begin
+      fail($sformatf("pagecross: a 12-word tile codes to %0d words", words));
+    end
+    write_block(longint'(BASE) + 32 * longint'(offset), block, words);
+    csr_write(REG_INJECT_LO, 32'h0000_0001);
+    table_write(1, 300, {raw, 5'(words - 1), 26'(offset)});
+    tiles.push_back(300);
+    crossing.push_back(0);
+    csr_write(REG_INJECT_LO, 32'h0000_0008);
+    table_write(1, 301, {1'b0, 5'd11, 26'(128 * 91 + 120)});
+    tiles.push_back(301);
+    crossing.push_back(1);
+    csr_write(REG_INJECT_LO, 0);
+  end
+
+  reads_before = u_memory.reads_done;
+  errors_before = u_scoreboard.checked_errors;
+  crossings_before = u_scoreboard.page_crossings;
+  reads_due = 0;
+  errors_due = 0;
+  foreach (tiles[i]) begin
+    request(random_below(4), tiles[i]);
+    reads_due += crossing[i] ? 0 : 1;
+    errors_due += crossing[i] ? 1 : 0;
+  end
+  wait_idle(20000, "pagecross");
+  if (u_memory.reads_done - reads_before != reads_due || u_scoreboard.checked_errors - errors_before != errors_due ||
+      u_scoreboard.page_crossings - crossings_before != errors_due) begin
+    fail($sformatf("pagecross: %0d reads, %0d error tiles and %0d lookups past a page end, where %0d, %0d and %0d were due",
+                   u_memory.reads_done - reads_before, u_scoreboard.checked_errors - errors_before,
+                   u_scoreboard.page_crossings - crossings_before, reads_due, errors_due, errors_due));
+  end
+  note($sformatf("pagecross: %0d entries past a page end returned as errors, %0d read", errors_due, reads_due));
+  check_counters("pagecross", 0);
+endtask
