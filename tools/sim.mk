@@ -58,3 +58,47 @@ sim-reset-edges:
 	  echo "$$skew: $$(grep -m 1 '^BENCH' $$log)"; \
 	done; \
 	test $$status -eq 0
+
+# Each read latency and order of the read data is a run of its own, RATE_JOBS at a time. The target fails when a
+# run fails or prints no rate, and its log lists every rate.
+RATE_LATENCIES ?= 1 4 8 16 32 64 128
+RATE_ORDERS ?= whole beats ordered
+RATE_JOBS ?= 3
+
+.PHONY: sim-reload-rate sim-status-swap
+
+sim-reload-rate:
+	rm -rf $(SIM_DIR)/reload-rate
+	mkdir -p $(SIM_DIR)/reload-rate
+	for order in $(RATE_ORDERS); do for latency in $(RATE_LATENCIES); do echo $$order $$latency; done; done | \
+		xargs -P $(RATE_JOBS) -L 1 sh -c 'poppy sim --threads 1 --build-threads 1 -f $(SIM_FILES) --top acc_tb \
+		--seed $(SIM_SEED) +test=reloadrate +seed=$(SIM_SEED) +rate_orders=$$0 +rate_latencies=$$1 \
+		> $(SIM_DIR)/reload-rate/$$0-$$1.log 2>&1; \
+		test "$$(tail -n 1 $(SIM_DIR)/reload-rate/$$0-$$1.log)" = "BENCH PASS" || echo "$$0 at $$1 cycles failed"' \
+		> $(SIM_DIR)/sim-reload-rate.log
+	for order in $(RATE_ORDERS); do for latency in $(RATE_LATENCIES); do \
+	  sed -n 's/^.*reloadrate: read latency/latency/p' $(SIM_DIR)/reload-rate/$$order-$$latency.log; \
+	done; done >> $(SIM_DIR)/sim-reload-rate.log
+	runs=$$(( $(words $(RATE_LATENCIES)) * $(words $(RATE_ORDERS)) )); \
+	rates=$$(grep -c '^latency' $(SIM_DIR)/sim-reload-rate.log); \
+	failed=$$(grep -c failed $(SIM_DIR)/sim-reload-rate.log); \
+	echo "$$runs reload-rate runs, $$rates rates, $$failed failed" >> $(SIM_DIR)/sim-reload-rate.log; \
+	cat $(SIM_DIR)/sim-reload-rate.log; \
+	test $$failed -eq 0 && test $$rates -eq $$runs
+
+# The STATUS watch is bound into the register file, since a netlist keeps none of its names, so it runs here and
+# not in the sign-off bench. It checks STATUS in every cycle in which the last register access was a STATUS read.
+STATUS_PASSES ?= 4
+
+sim-status-swap:
+	mkdir -p $(SIM_DIR)
+	status=0; \
+	for test in statuslayers statusswap; do \
+	  log=$(SIM_DIR)/sim-status-swap-$$test.log; \
+	  poppy sim -f $(SIM_FILES) tb/acc_tb_status_watch.sv --top acc_tb --seed $(SIM_SEED) +test=$$test \
+		+seed=$(SIM_SEED) +status_passes=$(STATUS_PASSES) > $$log 2>&1 || status=1; \
+	  grep -x 'BENCH PASS' $$log > /dev/null && grep 'status watch: [0-9]* cycles and [1-9][0-9]* swaps' $$log \
+		> /dev/null || status=1; \
+	  echo "$$test: $$(grep -m 1 '^BENCH' $$log), $$(grep -m 1 -o 'status watch: [0-9]* cycles.*' $$log)"; \
+	done; \
+	test $$status -eq 0
