@@ -816,6 +816,10 @@ module acc_tb;
           "xcheck": test_xcheck();
           "powerup": test_powerup();
           "resetports": test_resetports();
+          "reloadrate": test_reloadrate();
+          "statusswap": test_statusswap();
+          "statuslayers": test_statuslayers();
+          "pagecross": test_pagecross();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
         finish_run();

@@ -156,6 +156,8 @@ module acc_tb_scoreboard
   bit  ar_pending = 0;
   longint unsigned reload_done_cycles [$];
   longint unsigned layer_end_cycles [$];
+  realtime layer_end_times [$];          // acceptance of each layer-end beat since the start
+  realtime response_times [$];           // each write response taken since the start
   int  boundary_requests = 0;            // requests accepted in the cycle of a layer-end beat
   int  after_boundary_requests = 0;      // requests accepted in the cycle after one
   longint unsigned last_layer_end_cycle = 0;
@@ -164,6 +166,7 @@ module acc_tb_scoreboard
   int  boundary_moves = 0;               // blocks moved up to a 4 KiB boundary
   int  slot_waits = 0;                   // requests accepted for a busy slot
   int  checked_errors = 0;
+  int  page_crossings = 0;               // lookups of entries that end past their 4 KiB page
   int  round_trips = 0;
   int  dispatch_base = 0;
 
@@ -505,6 +508,12 @@ module acc_tb_scoreboard
       end else begin
         if (status == SECDED_CORRECTED) begin
           count(COUNT_ECC_CORRECTED);
+        end
+
+        // A block that would run past the end of its 4 KiB page is not read, and the tile returns as an error.
+        if (int'(data[6:0]) + int'(data[30:26]) + 1 > 128) begin
+          page_crossings++;
+          return;
         end
         requests[number].lookup_error = 0;
         requests[number].expect_ar = 1;
@@ -858,6 +867,7 @@ module acc_tb_scoreboard
         on_write_data(axi_wdata, axi_wlast);
       end
       if (axi_bvalid && axi_bready) begin
+        response_times.push_back($realtime);
         on_write_response(int'(axi_bid), axi_bresp);
       end
       if (axi_arvalid && axi_arready) begin
@@ -875,6 +885,7 @@ module acc_tb_scoreboard
         layer++;
         count(COUNT_LAYERS);
         layer_end_cycles.push_back(cycle);
+        layer_end_times.push_back($realtime);
         last_layer_end_cycle = cycle;
         if (request_now) begin
           boundary_requests++;

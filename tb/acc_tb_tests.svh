@@ -1593,3 +1593,413 @@ task automatic test_resetports();
   wait_idle(6000, "resetports final traffic");
   check_counters("resetports final", 0);
 endtask
+
+// The NoC model and the stream drivers as a run starts them, for a test that follows another in the same run.
+task automatic default_settings();
+  u_memory.read_latency = 16;
+  u_memory.awready_percent = 100;
+  u_memory.wready_percent = 100;
+  u_memory.arready_percent = 100;
+  u_memory.rvalid_percent = 100;
+  u_memory.b_delay_max = 4;
+  u_memory.b_delays.delete();
+  u_memory.r_interleave = 0;
+  u_memory.r_reorder = 1;
+  u_memory.b_hold = 0;
+  u_memory.r_hold = 0;
+  u_memory.reset_lag = 0;
+  u_memory.id_errors.delete();
+  u_memory.clear_error_ranges();
+  u_reload.ready_percent = 100;
+  u_reload.low_run_max = 0;
+  u_spill.gap_percent = 0;
+  u_request.gap_percent = 0;
+  u_request.hold = 0;
+endtask
+
+// RELOAD RATE
+// One layer of 4:1 tiles, then 512 requests that go to the slices in turn, each slice's slots in turn, with
+// the NoC's read data back a fixed number of cycles after each read address. The rate is taken between the
+// eighth and the seventh eighth of the returned tiles. Latencies and orders come from plusargs, so that a
+// longer sweep can run outside the sign-off runs: whole bursts in random ID order (whole), beats of random IDs
+// interleaved (beats), or whole bursts in the order of their read addresses (ordered).
+
+// Four slices at one tile in 32 cycles give 8.0, and the 0.1 allows for the edges of the window.
+localparam real RATE_LIMIT = 8.1;
+
+function automatic void split_list(input string text, output string items [$]);
+  int start;
+  items.delete();
+  start = 0;
+  for (int i = 0; i <= text.len(); i++) begin
+    if (i == text.len() || text[i] == ",") begin
+      if (i > start) begin
+        items.push_back(text.substr(start, i - 1));
+      end
+      start = i + 1;
+    end
+  end
+endfunction
+
+task automatic test_reloadrate();
+  localparam int LAYER_TILES = 128;
+  localparam int REQUESTS = 512;
+  string latency_text;
+  string order_text;
+  string latencies [$];
+  string orders [$];
+  latency_text = "1";
+  order_text = "whole";
+  if ($value$plusargs("rate_latencies=%s", latency_text)) begin
+  end
+  if ($value$plusargs("rate_orders=%s", order_text)) begin
+  end
+  split_list(latency_text, latencies);
+  split_list(order_text, orders);
+  default_settings();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  for (int i = 0; i < LAYER_TILES; i++) begin
+    spill(i, codec::tile_smooth(), i == LAYER_TILES - 1);
+  end
+  wait_idle(8 * LAYER_TILES + 4000, "reloadrate spill");
+
+  foreach (orders[k]) begin
+    foreach (latencies[j]) begin
+      int latency;
+      int first;
+      int from;
+      int to;
+      real rate;
+      latency = latencies[j].atoi();
+      case (orders[k])
+        "whole": begin
+          u_memory.r_interleave = 0;
+          u_memory.r_reorder = 1;
+        end
+        "beats": begin
+          u_memory.r_interleave = 1;
+          u_memory.r_reorder = 1;
+        end
+        "ordered": begin
+          u_memory.r_interleave = 0;
+          u_memory.r_reorder = 0;
+        end
+        default: begin
+          fail($sformatf("reloadrate: unknown read order %s", orders[k]));
+          return;
+        end
+      endcase
+      u_memory.read_latency = latency;
+      first = u_scoreboard.reload_done_cycles.size();
+      for (int i = 0; i < REQUESTS; i++) begin
+        u_request.push(8 * (i % 4) + (i / 4) % 8, i % LAYER_TILES);
+      end
+      wait_idle(40 * REQUESTS + 4000, "reloadrate");
+      if (u_scoreboard.reload_done_cycles.size() != first + REQUESTS) begin
+        fail($sformatf("reloadrate: %0d tiles returned for %0d requests", u_scoreboard.reload_done_cycles.size() - first,
+                       REQUESTS));
+        return;
+      end
+      from = first + REQUESTS / 8;
+      to = first + REQUESTS - REQUESTS / 8;
+      rate = real'(u_scoreboard.reload_done_cycles[to] - u_scoreboard.reload_done_cycles[from]) / real'(to - from);
+      note($sformatf("reloadrate: read latency %0d, %s: %0.2f cycles a tile", latency,
+                     (orders[k] == "whole") ? "whole bursts in random order" :
+                     (orders[k] == "beats") ? "beats of random IDs interleaved" : "bursts in address order", rate));
+      if (rate > RATE_LIMIT) begin
+        fail($sformatf("reloadrate: %0.2f cycles a tile at a read latency of %0d (%s), above %0.1f", rate, latency,
+                       orders[k], RATE_LIMIT));
+      end
+    end
+  end
+  check_counters("reloadrate", 0);
+endtask
+
+// STATUS AT THE SWAP
+// With one tile a layer, e layer-end beats accepted and s swaps done, STATUS reads {e > s, s % 2}, and the swap
+// of layer e needs the e-th write response. A read may return the value of any instant between the rise of
+// csr_req and that of csr_ack. Counts start at the given history positions.
+function automatic bit status_possible(logic [31:0] value, realtime from_time, realtime to_time, int first_end,
+                                       int first_response);
+  realtime points [$];
+  if (value[31:2] != 0) begin
+    return 0;
+  end
+  points.push_back(from_time);
+  for (int i = first_end; i < u_scoreboard.layer_end_times.size(); i++) begin
+    if (u_scoreboard.layer_end_times[i] >= from_time && u_scoreboard.layer_end_times[i] <= to_time) begin
+      points.push_back(u_scoreboard.layer_end_times[i]);
+    end
+  end
+  for (int i = first_response; i < u_scoreboard.response_times.size(); i++) begin
+    if (u_scoreboard.response_times[i] >= from_time && u_scoreboard.response_times[i] <= to_time) begin
+      points.push_back(u_scoreboard.response_times[i]);
+    end
+  end
+  foreach (points[p]) begin
+    int ends;
+    int responses;
+    ends = 0;
+    responses = 0;
+    for (int i = first_end; i < u_scoreboard.layer_end_times.size(); i++) begin
+      if (u_scoreboard.layer_end_times[i] < points[p] || (p > 0 && u_scoreboard.layer_end_times[i] == points[p])) begin
+        ends++;
+      end
+    end
+    for (int i = first_response; i < u_scoreboard.response_times.size(); i++) begin
+      if (u_scoreboard.response_times[i] < points[p] || (p > 0 && u_scoreboard.response_times[i] == points[p])) begin
+        responses++;
+      end
+    end
+    if (value[1] && ends >= 1 && int'(value[0]) == (ends - 1) % 2) begin
+      return 1;
+    end
+    if (!value[1] && responses >= ends && int'(value[0]) == ends % 2) begin
+      return 1;
+    end
+  end
+  return 0;
+endfunction
+
+// Each layer is one 1-word tile. Its write response is held until a STATUS read has started, and is then let go
+// at a point that moves by one core_clk cycle from layer to layer, from before the rise of csr_req to its
+// acknowledge, so that one read of each pass samples STATUS in the cycle of the swap.
+task automatic test_statusswap();
+  localparam int EARLY = 12;
+  csr_result_t result;
+  int first_end;
+  int first_response;
+  int access_cycles;
+  int passes;
+  int pending_reads;
+  int swapped_reads;
+  int writes_start;
+  int layers;
+  passes = 1;
+  if ($value$plusargs("status_passes=%d", passes)) begin
+  end
+  default_settings();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.b_delay_max = 0;
+  first_end = u_scoreboard.layer_end_times.size();
+  first_response = u_scoreboard.response_times.size();
+  pending_reads = 0;
+  swapped_reads = 0;
+
+  // length of a quiet read
+  u_csr.start(0, REG_STATUS, 0);
+  u_csr.wait_result(result);
+  access_cycles = int'((result.ack_time - result.request_time) / core_period) + 1;
+  note($sformatf("statusswap: a STATUS read takes %0d cycles of core_clk from csr_req to csr_ack", access_cycles));
+
+  u_memory.b_hold = 1;
+  writes_start = u_memory.writes_done;
+  spill(random_below(TILES), tile_t'(0), 1);
+  layers = 1;
+  for (int pass = 0; pass < passes; pass++) begin
+    for (int offset = -EARLY; offset <= access_cycles; offset++) begin
+      realtime reg_edge;
+      realtime start_time;
+      realtime let_go_time;
+      real position;
+      int ends;
+      while (u_memory.writes_done - writes_start < layers) begin
+        @(posedge core_clk);
+      end
+      ends = u_scoreboard.layer_end_times.size() - first_end;
+
+      // csr_req rises at the third reg_clk edge from here, which must fall in the middle of a core_clk cycle,
+      // so that the read and the response see the same cycle boundaries at every offset
+      do begin
+        @(posedge reg_clk);
+        reg_edge = $realtime;
+        position = (reg_edge + 3.0 * reg_period - u_checker.core_edge_time) / core_period;
+        position -= $floor(position);
+      end while (position < 0.2 || position > 0.7);
+      start_time = reg_edge + 2.0 * reg_period + 0.1;
+      let_go_time = reg_edge + 3.0 * reg_period + offset * core_period + 0.05;
+      fork
+        begin
+          #(start_time - $realtime);
+          u_csr.start(0, REG_STATUS, 0);
+        end
+        begin
+          #(let_go_time - $realtime);
+          u_memory.b_hold = 0;
+        end
+      join
+
+      // the next layer's tile waits at the port while the read goes on
+      while (u_scoreboard.response_times.size() - first_response < ends) begin
+        @(posedge core_clk);
+      end
+      u_memory.b_hold = 1;
+      if (pass < passes - 1 || offset < access_cycles) begin
+        spill(random_below(TILES), tile_t'(0), 1);
+        layers++;
+      end
+      u_csr.wait_result(result);
+      if (!status_possible(result.read_data, result.request_time, result.ack_time, first_end, first_response)) begin
+        fail($sformatf("statusswap: STATUS reads %h with the write response let go %0d cycles after csr_req rose, which it never held during the read (%0d layer ends, %0d write responses)",
+                       result.read_data, offset, u_scoreboard.layer_end_times.size() - first_end,
+                       u_scoreboard.response_times.size() - first_response));
+      end
+      if (result.read_data[0] == 1'(ends)) begin
+        swapped_reads++;
+      end else begin
+        pending_reads++;
+      end
+    end
+  end
+  u_memory.b_hold = 0;
+  wait_idle(2000, "statusswap");
+  note($sformatf("statusswap: %0d reads before the swap, %0d after it", pending_reads, swapped_reads));
+  if (pending_reads == 0 || swapped_reads == 0) begin
+    fail("statusswap: the reads did not span the swap");
+  end
+  csr_check(REG_STATUS, "statusswap STATUS at the end");
+  check_counters("statusswap", 0);
+endtask
+
+// Layers of one 1-word tile each, whose write responses come 20 to 79 cycles after their last W beat, with STATUS
+// read back to back until the codec is quiet. Every read must return a value that STATUS held during it.
+task automatic test_statuslayers();
+  localparam int LAYERS = 160;
+  csr_result_t result;
+  int first_end;
+  int first_response;
+  int reads;
+  bit quiet;
+  default_settings();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  first_end = u_scoreboard.layer_end_times.size();
+  first_response = u_scoreboard.response_times.size();
+  u_memory.b_delays.delete();
+  for (int layer = 0; layer < LAYERS; layer++) begin
+    u_memory.b_delays.push_back(20 + layer % 60);
+    spill(layer, tile_t'(0), 1);
+  end
+  reads = 0;
+  quiet = 0;
+  fork
+    begin
+      while (!quiet) begin
+        u_csr.start(0, REG_STATUS, 0);
+        u_csr.wait_result(result);
+        reads++;
+        if (!status_possible(result.read_data, result.request_time, result.ack_time, first_end, first_response)) begin
+          fail($sformatf("statuslayers: STATUS reads %h, which it never held during the read (%0d layer ends, %0d write responses)",
+                         result.read_data, u_scoreboard.layer_end_times.size() - first_end,
+                         u_scoreboard.response_times.size() - first_response));
+        end
+      end
+    end
+    begin
+      wait_spill_done();
+      wait_idle(200 * LAYERS, "statuslayers");
+      quiet = 1;
+    end
+  join
+  note($sformatf("statuslayers: %0d STATUS reads over %0d layer changes", reads, LAYERS));
+  csr_check(REG_STATUS, "statuslayers STATUS at the end");
+  check_counters("statuslayers", 0);
+endtask
+
+// PAGE-CROSSING ENTRIES
+// Entries written through the register port into the reload context. Those whose block would run 1 to 31 units
+// past the end of its 4 KiB page are not read and return as error tiles. Those that end exactly at a page end, or
+// inside it, are read. Two entries carry a check-bit error whose correction decides which kind they are.
+task automatic test_pagecross();
+  localparam logic [39:0] BASE = 40'h20_0000_0000;
+  int tiles [$];
+  bit crossing [$];
+  int reads_before;
+  int errors_before;
+  int crossings_before;
+  int reads_due;
+  int errors_due;
+  default_settings();
+  start_run(LIMIT_LARGE, LIMIT_LARGE);
+  u_memory.read_latency = 16;
+  csr_write(REG_BASE1_LO, {BASE[31:12], 12'h000});
+  csr_write(REG_BASE1_HI, {24'h0, BASE[39:32]});
+
+  // context 1 is the reload context after reset; the first entry is offset 1399, 16 words, 7 units past its page
+  table_write(1, 50, 32'h3C00_0577);
+  tiles.push_back(50);
+  crossing.push_back(1);
+  for (int past = 1; past <= 31; past++) begin
+    int words;
+    int offset;
+    bit raw;
+    words = (past % 8 == 0) ? 32 : random_range(past + 1, 32);
+    raw = past % 8 == 0 || (words == 32 && chance(50));
+    offset = 128 * random_range(0, (1 << 19) - 1) + 128 + past - words;
+    table_write(1, 100 + past, {raw, 5'(words - 1), 26'(offset)});
+    tiles.push_back(100 + past);
+    crossing.push_back(1);
+  end
+
+  // blocks that end at a page end or inside a page, whose tiles must come back whole
+  for (int k = 0; k < 10; k++) begin
+    tile_t tile;
+    tile_t block;
+    int words;
+    int offset;
+    bit raw;
+    words = (k == 0) ? 32 : (k == 1) ? 1 : random_range(1, 31);
+    tile = (words == 32) ? codec::tile_random() : codec::tile_with_words(words);
+    codec::encode_tile(tile, block, words, raw);
+    offset = 128 * random_range(0, (1 << 19) - 1) + 128 - words - ((k < 6) ? 0 : random_range(1, 128 - words));
+    write_block(longint'(BASE) + 32 * longint'(offset), block, words);
+    table_write(1, 200 + k, {raw, 5'(words - 1), 26'(offset)});
+    tiles.push_back(200 + k);
+    crossing.push_back(0);
+  end
+
+  // Single-bit errors. Tile 300 is stored at offset 117 of its page and corrected to 116, where its 12 words end
+  // at the page end. Tile 301 is stored at 112 and corrected to 120, past the end.
+  begin
+    tile_t tile;
+    tile_t block;
+    int words;
+    int offset;
+    bit raw;
+    tile = codec::tile_with_words(12);
+    codec::encode_tile(tile, block, words, raw);
+    offset = 128 * 77 + 128 - words;
+    if (words != 12) begin
+      fail($sformatf("pagecross: a 12-word tile codes to %0d words", words));
+    end
+    write_block(longint'(BASE) + 32 * longint'(offset), block, words);
+    csr_write(REG_INJECT_LO, 32'h0000_0001);
+    table_write(1, 300, {raw, 5'(words - 1), 26'(offset)});
+    tiles.push_back(300);
+    crossing.push_back(0);
+    csr_write(REG_INJECT_LO, 32'h0000_0008);
+    table_write(1, 301, {1'b0, 5'd11, 26'(128 * 91 + 120)});
+    tiles.push_back(301);
+    crossing.push_back(1);
+    csr_write(REG_INJECT_LO, 0);
+  end
+
+  reads_before = u_memory.reads_done;
+  errors_before = u_scoreboard.checked_errors;
+  crossings_before = u_scoreboard.page_crossings;
+  reads_due = 0;
+  errors_due = 0;
+  foreach (tiles[i]) begin
+    request(random_below(4), tiles[i]);
+    reads_due += crossing[i] ? 0 : 1;
+    errors_due += crossing[i] ? 1 : 0;
+  end
+  wait_idle(20000, "pagecross");
+  if (u_memory.reads_done - reads_before != reads_due || u_scoreboard.checked_errors - errors_before != errors_due ||
+      u_scoreboard.page_crossings - crossings_before != errors_due) begin
+    fail($sformatf("pagecross: %0d reads, %0d error tiles and %0d lookups past a page end, where %0d, %0d and %0d were due",
+                   u_memory.reads_done - reads_before, u_scoreboard.checked_errors - errors_before,
+                   u_scoreboard.page_crossings - crossings_before, reads_due, errors_due, errors_due));
+  end
+  note($sformatf("pagecross: %0d entries past a page end returned as errors, %0d read", errors_due, reads_due));
+  check_counters("pagecross", 0);
+endtask
