@@ -1624,8 +1624,8 @@ endtask
 // longer sweep can run outside the sign-off runs: whole bursts in random ID order (whole), beats of random IDs
 // interleaved (beats), or whole bursts in the order of their read addresses (ordered).
 
-// Four slices at one tile in 32 cycles give 8.0, and the 0.1 allows for the edges of the window.
-localparam real RATE_LIMIT = 8.1;
+// Four slices at one tile in 32 cycles give 8.0, and the 0.05 allows for the edges of the window.
+localparam real RATE_LIMIT = 8.05;
 
 function automatic void split_list(input string text, output string items [$]);
   int start;
