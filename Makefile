@@ -356,7 +356,7 @@ include signoff/checks/checks.mk
 # Every step runs even after a failure, so one landing shows all that is broken. Three lanes run side by side:
 # the bench with coverage and mutants and the four-state check, the slice's checks, and the top, which starts once the slice's views exist
 # because it reads them. Each level is taken as far as it has been taken by hand.
-CI_FUNCTION := model xcheck function-acc_top function-acc_slice
+CI_FUNCTION := model xcheck reload-rate status-swap function-acc_top function-acc_slice
 CI_SLICE := gate-acc_slice floorplan-acc_slice equivalence-acc_slice early-acc_slice
 CI_TOP := flow-acc_top gate-acc_top floorplan-acc_top equivalence-acc_top early-acc_top
 CI_FLOW := flow-acc_slice
@@ -411,6 +411,13 @@ ci-model:
 # Four-state simulation: no valid, ready or acknowledge output, nor axi_wlast or npu_reload_error, is unknown after reset.
 ci-xcheck:
 	$(MAKE) --no-print-directory sim-xcheck SIM_DIR=$(BUILD)/tb
+
+# The reload rate at every read latency and order, and STATUS in every cycle across the swap.
+ci-reload-rate:
+	$(MAKE) --no-print-directory sim-reload-rate SIM_DIR=$(BUILD)/tb
+
+ci-status-swap:
+	$(MAKE) --no-print-directory sim-status-swap SIM_DIR=$(BUILD)/tb
 
 define ci_rules
 ci-function-$(1):
