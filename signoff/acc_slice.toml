@@ -1,5 +1,7 @@
 include = "signoff/acc_slice.limits.toml"
 design = "designs/acc_slice.json"
+# The timing audit of a 70,000-cell slice ran past three times the default time-out on a busy machine.
+patience = 6
 
 [files]
 synth = "build/acc_slice/1_synth.v"
