@@ -275,15 +275,46 @@ handoff_pairs = $(BUILD)/$(2)/6_final.gds:$(1).gds \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)/$(2)_$(corner).lib:$(1)_$(corner).lib) \
   $(BUILD)/$(2)/6_final.v:$(1).v \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)/6_final.$(corner).spef:$(1)_$(corner).spef) \
-  $(SDC_FUNC_$(2)):$(1).func.sdc \
-  $(SDC_SHIFT_$(2)):$(1).shift.sdc
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(2)/$(2).$(mode).sdc:$(1).$(mode).sdc)
 
 handoff_sources = $(foreach pair,$(call handoff_pairs,$(1),$(2)),$(firstword $(subst :, ,$(pair))))
 
+# HAND-OFF CONSTRAINTS
+# The constraints take their port budgets' reference register from the layout through the sign-off command's
+# procedures, which the integrator does not have. Each mode's hand-off SDC names that register instead: the
+# generator finds it on the final layout and writes the level's SDC with it, as sign-off reads the file. The
+# level's SDC read by sign-off with that register and the hand-off SDC read without the procedures must then give
+# the same constraints.
+HANDOFF_MODES := func shift
+HANDOFF_SLICE_INPUTS := $(BUILD)/acc_slice/acc_slice.lef $(SLICE_VIEWS)
+
+# $(call handoff_sdc,BUILD_LEVEL,LEVEL,MODE,SOURCE,STEP)
+define handoff_sdc
+env LEVEL=$(2) MODE=$(3) STEP=$(5) SOURCE=$(4) LAYOUT=$(BUILD)/$(1) SLICE_OUT=$(BUILD)/acc_slice \
+  OUT=$(BUILD)/$(1)/$(1).$(3).sdc PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  openroad -no_splash -exit flow/handoff/sdc.tcl >> $(BUILD)/$(1)/$(1).$(3).sdc.log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/$(1).$(3).sdc.log; exit 1; }
+endef
+
 # $(call handoff_rules,REVISION,LEVEL,BUILD_LEVEL)
 define handoff_rules
+$(BUILD)/$(3)/handoff_sdc.hash: $(BUILD)/$(3)/6_final.done $(if $(filter acc_top,$(2)),$(HANDOFF_SLICE_INPUTS)) FORCE
+	$$(call stamp,$$@,flow/handoff/sdc.tcl $(BUILD)/$(3)/6_final.def \
+	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(3)/6_final.$(corner).spef) $$(SDC_FUNC_$(3)) $$(SDC_SHIFT_$(3)) \
+	  $(if $(filter acc_top,$(2)),$(HANDOFF_SLICE_INPUTS)),$(2) hand-off constraints)
+
+$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(3)/$(3).$(mode).sdc) &: $(BUILD)/$(3)/handoff_sdc.hash
+	@echo "hand-off constraints of $(3), logs in $(BUILD)/$(3)/$(3).MODE.sdc.log"
+	@rm -f $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(3)/$(3).$(mode).sdc.log)
+	@for step in write expect compare; do \
+	  $$(call handoff_sdc,$(3),$(2),func,$$(SDC_FUNC_$(3)),$$$$step); \
+	  $$(call handoff_sdc,$(3),$(2),shift,$$(SDC_SHIFT_$(3)),$$$$step); \
+	done
+	@grep -h '^HANDOFF SDC' $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(3)/$(3).$(mode).sdc.log)
+
 $(BUILD)/$(3)/handoff.hash: $(BUILD)/$(3)/6_final.gds.done $(BUILD)/$(3)/$(3).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(3)/$(3)_$(corner).lib) FORCE
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(3)/$(3)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(3)/$(3).$(mode).sdc) FORCE
 	$$(call stamp,$$@,$(call handoff_sources,$(2),$(3)),$(1) $(2) hand-off)
 
 $(BUILD)/$(3)/handoff.done: $(BUILD)/$(3)/handoff.hash
