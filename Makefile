@@ -329,11 +329,24 @@ $(BUILD)/$(3)/handoff.done: $(BUILD)/$(3)/handoff.hash
 	$(if $(filter revision,$(1)),@echo "$(REVISION_README)" > $(VIEWS_DIR)/revision/README)
 	@touch $$@
 
-# The collected views must agree pin for pin, and each Liberty view must be of its own corner.
-check-views-$(3): $(BUILD)/$(3)/handoff.done
+# The collected views must agree pin for pin, and each Liberty view must be of its own corner. Each mode's SDC
+# must then load in a plain timer session on the collected netlist, with every query matched and every port
+# budget counted from a named register. At the top the slices are read by the base slice's slow view. The check
+# must fail on a level's own SDC, which sources the sign-off procedures, and on the copy of a hand-off SDC that
+# tests/cases/sdc_unknown_reference.py makes with reference registers that the netlist lacks.
+check-views-$(3): $(BUILD)/$(3)/handoff.done $(if $(filter acc_top,$(2)),$(BUILD)/acc_slice/handoff.done)
 	python3 signoff/checks/views.py --level $(2) --lef $(VIEWS_DIR)/$(1)/$(2)/$(2).lef \
 	  --netlist $(VIEWS_DIR)/$(1)/$(2)/$(2).v \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) $(VIEWS_DIR)/$(1)/$(2)/$(2)_$(corner).lib)
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  log=$(BUILD)/$(3)/views_sdc.$$$$mode.log; \
+	  env LEVEL=$(2) SDC=$(VIEWS_DIR)/$(1)/$(2)/$(2).$$$$mode.sdc NETLIST=$(VIEWS_DIR)/$(1)/$(2)/$(2).v \
+	    LIBERTY="$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW_$(2)) $(if $(filter acc_top,$(2)),$(VIEWS_DIR)/base/acc_slice/acc_slice_slow.lib)" \
+	    sta -no_splash -exit signoff/checks/views_sdc.tcl > $$$$log 2>&1 || failed=1; \
+	  grep -h -E '^(VIEWS SDC|  fail:)' $$$$log || tail -5 $$$$log; \
+	done; \
+	exit $$$$failed
 endef
 
 $(eval $(call handoff_rules,base,acc_slice,acc_slice))
