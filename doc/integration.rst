@@ -63,7 +63,41 @@ Clocks
 Port budgets
 ~~~~~~~~~~~~
 
-Each port's input and output delay counts from the mean clock arrival of its clock, not from the clock pin. The constraints take every rising-edge register of the clock in the flat design, the slices' flops included and clock gates aside, place each at the midpoint of its early and late arrival, and give the delays against the register nearest the mean of these (``set_input_delay -clock core_clk -reference_pin ...``), at the corner being timed. So a 320-ps input budget means that the pin must be stable 320 ps after the clock edge reaches the codec's average register, and a 320-ps output budget leaves 320 ps outside the codec before a capture flop clocked at that mean. An NPU cluster or NoC bridge whose own tree has the same insertion delay therefore gets the budget for its flop-to-pin or pin-to-flop path.
+Each port's input and output delay counts from the mean clock arrival of its clock, not from the clock pin. The constraints take every rising-edge register of the clock in the design as it is read, clock gates and macros aside, place each at the midpoint of its early and late arrival, and give the delays against the register nearest the mean of these (``set_input_delay -clock core_clk -reference_pin ...``), at the corner being timed. So a 320-ps input budget means that the pin must be stable 320 ps after the clock edge reaches the codec's average register, and a 320-ps output budget leaves 320 ps outside the codec before a capture flop clocked at that mean. An NPU cluster or NoC bridge whose own tree has the same insertion delay therefore gets the budget for its flop-to-pin or pin-to-flop path.
+
+The constraints find that register through the sign-off command's SDC procedures, which the chip team's timer does not have. The hand-off SDC of each level, revision and mode (``make views``, in ``build/views``) names the register instead, so it reads in a plain timer. It is generated from each final layout: the level's constraints are read on the layout as sign-off reads them, with the flow's parasitics and the slow, typical and fast corners loaded together, and the register nearest the mean at every corner is written into the SDC by name. Sign-off times one corner a session and takes the register nearest the mean at that corner, which can be another register at the same arrival. At the top, sign-off and the hand-off SDC read the slices by their timing views, so the mean and the reference register are the top's own, while the flat sessions below also count the slices' flops. In shift the hand-off SDC holds ``scan_en`` at 1, as sign-off reads the constraints, where the flow leaves it free. Its register is still found with the scan enable free, because sign-off counts the registers behind the clock gates into the mean, which a timer with ``scan_en`` held at 1 leaves without a clock.
+
+The register changes with every layout, so the table gives the line of the hand-off SDC that names it. Each such line reads ``set core [list -clock core_clk -reference_pin [get_pins {...}]]``, and the comment above it gives the register's largest offset from the mean over the three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Clock
+     - Line in the hand-off SDC of each mode
+   * - ``acc_slice``
+     - base, also used by the revision
+     - ``core_clk``
+     - ``set core`` in ``base/acc_slice/acc_slice.func.sdc`` and ``acc_slice.shift.sdc``
+   * - ``acc_top``
+     - base
+     - ``core_clk``
+     - ``set core`` in ``base/acc_top/acc_top.func.sdc`` and ``acc_top.shift.sdc``
+   * - ``acc_top``
+     - base
+     - ``reg_clk``
+     - ``set register`` in the same files
+   * - ``acc_top``
+     - revision
+     - ``core_clk``
+     - ``set core`` in ``revision/acc_top/acc_top.func.sdc`` and ``acc_top.shift.sdc``
+   * - ``acc_top``
+     - revision
+     - ``reg_clk``
+     - ``set register`` in the same files
+
+The views check loads every hand-off SDC in a plain timer session on the level's hand-off netlist. It fails unless nothing is sourced, every query matches, and every port budget counts from a reference register whose clock reaches it. The one exception is the functional mode's two reset inputs at the top, whose delays count from the clock edge at the port (see Resets).
 
 The port registers' own arrivals differ from the mean, and that difference adds to or takes from the codec's side of each path. The table gives them for the base, from timing sessions of our own on the routed layout of run T19 with the flow's parasitics, one corner a session (``doc/port_clock.tcl`` in the timing analyser). Each row covers the registers on the paths of one port group and direction. Arrivals are the midpoint of early and late, as the constraints take them, and so about 6% below the late arrivals above (38 ps at SS on the mean).
 
