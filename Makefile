@@ -296,22 +296,28 @@ env LEVEL=$(2) MODE=$(3) STEP=$(5) SOURCE=$(4) LAYOUT=$(BUILD)/$(1) SLICE_OUT=$(
   || { tail -20 $(BUILD)/$(1)/$(1).$(3).sdc.log; exit 1; }
 endef
 
+# $(call handoff_sdc_rules,LEVEL,BUILD_LEVEL,MODE,SOURCE)
+define handoff_sdc_rules
+$(BUILD)/$(2)/$(2).$(3).sdc.hash: $(BUILD)/$(2)/6_final.done $(if $(filter acc_top,$(1)),$(HANDOFF_SLICE_INPUTS)) FORCE
+	$$(call stamp,$$@,flow/handoff/sdc.tcl $(4) $(BUILD)/$(2)/6_final.def \
+	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)/6_final.$(corner).spef) \
+	  $(if $(filter acc_top,$(1)),$(HANDOFF_SLICE_INPUTS)),$(1) $(3) hand-off constraints)
+
+$(BUILD)/$(2)/$(2).$(3).sdc: $(BUILD)/$(2)/$(2).$(3).sdc.hash
+	@echo "hand-off $(3) constraints of $(2), log in $(BUILD)/$(2)/$(2).$(3).sdc.log"
+	@rm -f $(BUILD)/$(2)/$(2).$(3).sdc.log
+	@for step in write expect compare; do \
+	  $$(call handoff_sdc,$(2),$(1),$(3),$(4),$$$$step); \
+	done
+	@grep -h '^HANDOFF SDC' $(BUILD)/$(2)/$(2).$(3).sdc.log
+endef
+
+$(foreach build_level,acc_slice acc_top $(REVISION), \
+  $(eval $(call handoff_sdc_rules,$(TOP_$(build_level)),$(build_level),func,$(SDC_FUNC_$(build_level)))) \
+  $(eval $(call handoff_sdc_rules,$(TOP_$(build_level)),$(build_level),shift,$(SDC_SHIFT_$(build_level)))))
+
 # $(call handoff_rules,REVISION,LEVEL,BUILD_LEVEL)
 define handoff_rules
-$(BUILD)/$(3)/handoff_sdc.hash: $(BUILD)/$(3)/6_final.done $(if $(filter acc_top,$(2)),$(HANDOFF_SLICE_INPUTS)) FORCE
-	$$(call stamp,$$@,flow/handoff/sdc.tcl $(BUILD)/$(3)/6_final.def \
-	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(3)/6_final.$(corner).spef) $$(SDC_FUNC_$(3)) $$(SDC_SHIFT_$(3)) \
-	  $(if $(filter acc_top,$(2)),$(HANDOFF_SLICE_INPUTS)),$(2) hand-off constraints)
-
-$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(3)/$(3).$(mode).sdc) &: $(BUILD)/$(3)/handoff_sdc.hash
-	@echo "hand-off constraints of $(3), logs in $(BUILD)/$(3)/$(3).MODE.sdc.log"
-	@rm -f $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(3)/$(3).$(mode).sdc.log)
-	@for step in write expect compare; do \
-	  $$(call handoff_sdc,$(3),$(2),func,$$(SDC_FUNC_$(3)),$$$$step); \
-	  $$(call handoff_sdc,$(3),$(2),shift,$$(SDC_SHIFT_$(3)),$$$$step); \
-	done
-	@grep -h '^HANDOFF SDC' $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(3)/$(3).$(mode).sdc.log)
-
 $(BUILD)/$(3)/handoff.hash: $(BUILD)/$(3)/6_final.gds.done $(BUILD)/$(3)/$(3).lef \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(3)/$(3)_$(corner).lib) \
   $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(3)/$(3).$(mode).sdc) FORCE
