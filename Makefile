@@ -275,15 +275,52 @@ handoff_pairs = $(BUILD)/$(2)/6_final.gds:$(1).gds \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)/$(2)_$(corner).lib:$(1)_$(corner).lib) \
   $(BUILD)/$(2)/6_final.v:$(1).v \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)/6_final.$(corner).spef:$(1)_$(corner).spef) \
-  $(SDC_FUNC_$(2)):$(1).func.sdc \
-  $(SDC_SHIFT_$(2)):$(1).shift.sdc
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(2)/$(2).$(mode).sdc:$(1).$(mode).sdc)
 
 handoff_sources = $(foreach pair,$(call handoff_pairs,$(1),$(2)),$(firstword $(subst :, ,$(pair))))
+
+# HAND-OFF CONSTRAINTS
+# The constraints take their port budgets' reference register from the layout through the sign-off command's
+# procedures, which the integrator does not have. Each mode's hand-off SDC names that register instead: the
+# generator finds it on the final layout and writes the level's SDC with it, as sign-off reads the file. The
+# level's SDC read by sign-off with that register and the hand-off SDC read without the procedures must then give
+# the same constraints.
+HANDOFF_MODES := func shift
+HANDOFF_SLICE_INPUTS := $(BUILD)/acc_slice/acc_slice.lef $(SLICE_VIEWS)
+
+# $(call handoff_sdc,BUILD_LEVEL,LEVEL,MODE,SOURCE,STEP)
+define handoff_sdc
+env LEVEL=$(2) MODE=$(3) STEP=$(5) SOURCE=$(4) LAYOUT=$(BUILD)/$(1) SLICE_OUT=$(BUILD)/acc_slice \
+  OUT=$(BUILD)/$(1)/$(1).$(3).sdc PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  openroad -no_splash -exit flow/handoff/sdc.tcl >> $(BUILD)/$(1)/$(1).$(3).sdc.log 2>&1 \
+  || { tail -20 $(BUILD)/$(1)/$(1).$(3).sdc.log; exit 1; }
+endef
+
+# $(call handoff_sdc_rules,LEVEL,BUILD_LEVEL,MODE,SOURCE)
+define handoff_sdc_rules
+$(BUILD)/$(2)/$(2).$(3).sdc.hash: $(BUILD)/$(2)/6_final.done $(if $(filter acc_top,$(1)),$(HANDOFF_SLICE_INPUTS)) FORCE
+	$$(call stamp,$$@,flow/handoff/sdc.tcl $(4) $(BUILD)/$(2)/6_final.def \
+	  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(2)/6_final.$(corner).spef) \
+	  $(if $(filter acc_top,$(1)),$(HANDOFF_SLICE_INPUTS)),$(1) $(3) hand-off constraints)
+
+$(BUILD)/$(2)/$(2).$(3).sdc: $(BUILD)/$(2)/$(2).$(3).sdc.hash
+	@echo "hand-off $(3) constraints of $(2), log in $(BUILD)/$(2)/$(2).$(3).sdc.log"
+	@rm -f $(BUILD)/$(2)/$(2).$(3).sdc.log
+	@for step in write expect compare; do \
+	  $$(call handoff_sdc,$(2),$(1),$(3),$(4),$$$$step); \
+	done
+	@grep -h '^HANDOFF SDC' $(BUILD)/$(2)/$(2).$(3).sdc.log
+endef
+
+$(foreach build_level,acc_slice acc_top $(REVISION), \
+  $(eval $(call handoff_sdc_rules,$(TOP_$(build_level)),$(build_level),func,$(SDC_FUNC_$(build_level)))) \
+  $(eval $(call handoff_sdc_rules,$(TOP_$(build_level)),$(build_level),shift,$(SDC_SHIFT_$(build_level)))))
 
 # $(call handoff_rules,REVISION,LEVEL,BUILD_LEVEL)
 define handoff_rules
 $(BUILD)/$(3)/handoff.hash: $(BUILD)/$(3)/6_final.gds.done $(BUILD)/$(3)/$(3).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(3)/$(3)_$(corner).lib) FORCE
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(3)/$(3)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(3)/$(3).$(mode).sdc) FORCE
 	$$(call stamp,$$@,$(call handoff_sources,$(2),$(3)),$(1) $(2) hand-off)
 
 $(BUILD)/$(3)/handoff.done: $(BUILD)/$(3)/handoff.hash
@@ -298,11 +335,24 @@ $(BUILD)/$(3)/handoff.done: $(BUILD)/$(3)/handoff.hash
 	$(if $(filter revision,$(1)),@echo "$(REVISION_README)" > $(VIEWS_DIR)/revision/README)
 	@touch $$@
 
-# The collected views must agree pin for pin, and each Liberty view must be of its own corner.
-check-views-$(3): $(BUILD)/$(3)/handoff.done
+# The collected views must agree pin for pin, and each Liberty view must be of its own corner. Each mode's SDC
+# must then load in a plain timer session on the collected netlist, with every query matched and every port
+# budget counted from a named register. At the top the slices are read by the base slice's slow view. The check
+# must fail on a level's own SDC, which sources the sign-off procedures, and on the copy of a hand-off SDC that
+# tests/cases/sdc_unknown_reference.py makes with reference registers that the netlist lacks.
+check-views-$(3): $(BUILD)/$(3)/handoff.done $(if $(filter acc_top,$(2)),$(BUILD)/acc_slice/handoff.done)
 	python3 signoff/checks/views.py --level $(2) --lef $(VIEWS_DIR)/$(1)/$(2)/$(2).lef \
 	  --netlist $(VIEWS_DIR)/$(1)/$(2)/$(2).v \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner) $(VIEWS_DIR)/$(1)/$(2)/$(2)_$(corner).lib)
+	@failed=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  log=$(BUILD)/$(3)/views_sdc.$$$$mode.log; \
+	  env LEVEL=$(2) SDC=$(VIEWS_DIR)/$(1)/$(2)/$(2).$$$$mode.sdc NETLIST=$(VIEWS_DIR)/$(1)/$(2)/$(2).v \
+	    LIBERTY="$(LIBERTY_SLOW) $(MACRO_LIBERTY_SLOW_$(2)) $(if $(filter acc_top,$(2)),$(VIEWS_DIR)/base/acc_slice/acc_slice_slow.lib)" \
+	    sta -no_splash -exit signoff/checks/views_sdc.tcl > $$$$log 2>&1 || failed=1; \
+	  grep -h -E '^(VIEWS SDC|  fail:)' $$$$log || tail -5 $$$$log; \
+	done; \
+	exit $$$$failed
 endef
 
 $(eval $(call handoff_rules,base,acc_slice,acc_slice))
