@@ -317,6 +317,46 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 20,696
      - `top_closure`_
+   * - R6 (mended RTL, shift scenes with the scan enable free, commit cf8e634)
+     - acc_slice
+     - final (fill, GDS, views), whole sign-off passed
+     - +4.5
+     - 0
+     - +4.5
+     - 494 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 17,226
+     - `slice_final`_
+   * - T29 (stopped at the route stage)
+     - acc_top
+     - tree
+     - -2,301.9 (scan enable under the register handshake's bound)
+     - -185,712
+     - +6.7
+     - not recorded
+     - not routed
+     - not recorded
+     - `top_closure`_
+   * - T30 (mended RTL, commit ab13b17)
+     - acc_top
+     - final (fill, GDS)
+     - -1.2
+     - -1.8
+     - +0.8
+     - 447 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 20,910
+     - `top_closure`_
+   * - E3 (revision with AXI4 on the east edge on T30)
+     - acc_top
+     - final (fill, GDS), revision script
+     - -257.8
+     - -71,536
+     - +1.1
+     - not recorded
+     - not recorded
+     - not recorded
+     - `top_eco`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst

@@ -73,3 +73,11 @@ The outline is now sized for the 16,029 um2 that R4 measured after scan insertio
      - +5.2
 
 The whole sign-off run on R5's layout passed every check (``runs/signoff/acc_slice.txt``): setup +7.1 ps and hold +4.6 ps at every corner and mode, power 81.7 mW. Own checks on R5: tree 224.3 to 266.3 ps at SS with 42.1 ps of skew, SLVT 12.3%, eight chains of 3,752 to 3,753 flops flushed at 100 MHz, utilization 55.87%.
+
+Run R6: shift scenes with the scan enable free
+----------------------------------------------
+
+The slice's RTL is unchanged, but its flow now times shift mode with ``scan_en`` free, so that the repairs see the registers behind clock gates, which the timer leaves unclocked while the scan enable is held at 1. R6 rebuilt the slice from synthesis with that change (``make``, four threads): routed WNS +4.5 ps, TNS 0, hold +4.5 ps, no router violation, cell area 17,226 um2 (R5: +2.8 ps, +5.2 ps, 17,329 um2).
+
+The whole sign-off run on R6 passed every check (``runs/signoff/acc_slice.txt``), with the RTL and bench of commit ``03ab593``: setup +10.7 ps and hold +1.7 ps at every corner and mode, power 81.5 mW (both estimates, since the slice's SRAM has a typical-only view). A first run on the same layout failed ``sdc``, ``constrained``, ``exceptions`` and ``clocks``, because the timing audit of func at SS ran past its 60-minute time-out on a busy machine; the configuration now sets patience 6.
+

@@ -273,6 +273,38 @@ Most failing endpoints are spill inputs, whose capture registers carry the hold 
 
 T28's settings became the route stage's defaults (``PORT_EARLY=20``, ``PORT_LATE=20``, ``SLICE_HOLD_MARGIN=20``; ``ECO_ALL_GAINS`` stays available, off), since T28 closes sign-off's hold at a cost of 1.2 ps of worst setup against T19 and with 45 fewer failing endpoints. T28 ran the stage's script with these settings given by the environment; a rebuild of it by ``make`` with the new defaults (four threads, from T19's tree) was not run. Its clocks item was not run; T27's, with the same port-register steps, passes (``runs/signoff/acc_top_t27.txt``), and the pending row for it is removed.
 
+Runs T29 and T30: the mended RTL laid out once
+----------------------------------------------
+
+The request path's read pacing, its page check and STATUS at the swap changed the top's RTL (commit ``4dc98c2``), and the shift SDCs now leave ``scan_en`` free in the flow's shift scenes (commit ``cf8e634``), since the timer passes no clock through a clock gate whose scan enable is held at 1 and the registers behind the gates were untimed there. Both levels were laid out again by ``make`` at four threads. The slice's RTL is unchanged; its run R6 (shift scenes with the scan enable free) routed at +4.5 ps setup and +4.5 ps hold, cell area 17,226 um2, no router violation.
+
+T29 stopped at the start of the route stage. With ``scan_en`` free, its paths to chain 35's flops on ``reg_clk`` fell under the 709-ps bound that the shift SDC sets from ``core_clk`` to ``reg_clk`` for the register port's handshake, against the scan enable's 2-ns tester delay::
+
+    placement   worst slack max -1798.0   (u_reload_side.u_csr_frontend.xfer_wdata[*]/SE, shift)
+    tree        worst slack max -2301.9   tns -185.7 ns
+    RSZ-9962    The miss is over 8 % of the period, so it was not closed at higher prices or in the clock tree.
+
+Both stages' setup repairs gave up on that one class, and the tree stage ended at -172.8 ps on ``axi_wready``. The scan enable is static through a shift and driven against ``core_clk``, so the top's shift SDCs (base and revision) now set a false path from ``scan_en`` to ``reg_clk`` whenever they leave it free; sign-off holds it at 1 and does not see the exception. Read on T29's tree with the fix, the shift scenes had no setup miss.
+
+T30 is the same RTL with that fix, from synthesis (57,788 cells, 27,908 registers) through the route stage's defaults. Placement WNS -37.2 ps (T19 -33.8 ps), after the tree -73.8 ps with TNS -5.54 ns (T19 -49.7 ps, -4.95 ns), global-route overflow 447 tracks on 438 gcell edges (T19 332 on 313), routed WNS -1.2 ps, TNS -1.8 ps, hold +0.8 ps at FF, no router violation, no port register over 35.45 ps from the mean (worst -24.9 ps), cell area 20,910 um2. The routed netlist is proved equal to the RTL (``make eq-acc_top``, EQUIVALENT).
+
+Sign-off (``--only slack,electrical,ir``, ``runs/signoff/acc_top_t30.txt``): electrical passes; setup at SS -21.8 ps on 704 of 61,458 endpoints, 2.94 ns in all (T28 -37.0 ps, 1,029, 7.33 ns); hold at FF -11.7 ps on 12 endpoints in both modes, all NPU request inputs (``npu_req_tile`` and ``npu_req_slot``) into the request port's pin registers, which the route stage's 20-ps lower minimum input delay does not cover (it is given to the spill and scan inputs only). The flow read hold there +0.8 ps. The setup misses by class:
+
+::
+
+    class                                                        endpoints   worst
+    u_slice0/rl_data to the gather registers                         59      -21.8 ps
+    u_write_engine staged_data to gather_data                         2      -19.4 ps
+    npu_spill_data to the spill slots' capture registers            567      -13.2 ps
+    npu_spill_tile to the slots' tile fields                         10      -12.2 ps
+    u_read_router.stage_data into u_slice3                            1       -9.8 ps
+    npu_req_tile to the request port's pin registers                  3       -9.2 ps
+    axi_wready to the AXI4 write data's load enable                  24       -8.0 ps
+    axi_rdata to the read router's pin registers                     21       -3.6 ps
+    others (dispatch broadcast, write engine, reload handshake)      17       -5.9 ps or less
+
+The spill framing path, T28's worst (-37.0 ps), no longer fails, and the broadcast into ``u_slice3`` is down to -4.8 ps. The layout differs from T28 from placement on (new synthesis of a changed netlist), so the gain is not attributed to the RTL change; the gather from ``u_slice0`` and the spill inputs' short window remain.
+
 Summary
 -------
 
@@ -324,3 +356,8 @@ Summary
      - 1,029, 7.3 ns
      - +4.1 ps (none)
      - -28.0 ps
+   * - T30
+     - -21.8 ps
+     - 704, 2.9 ns
+     - -11.7 ps (12)
+     - -1.2 ps

@@ -175,6 +175,29 @@ T19's own paths improved, but the revision's misses are where E1's were: the AXI
 
 Later, on E2's final layout: ``make eq-acc_top_eco`` proved the revision's netlist equal to the unchanged RTL (EQUIVALENT, registers free, scan controls held at 0), and sign-off's ``frozen`` and ``equiv`` items pass (``signoff run signoff/acc_top_eco.toml --only frozen,equiv``; frozen 4 of 4 items against T19's final DEF, equiv 6 of 6; ``runs/signoff/acc_top_eco_e2.txt``). Sign-off's ``slack`` item (``--only slack,electrical``) reads setup at SS -240.4 ps on 1,921 endpoints (83.8 ns in all, worst ``axi_wready`` to the AXI4 write data registers), output setup at SS -146.7 ps on 214 outputs (``axi_arvalid`` from its channel's reset synchroniser), and hold at FF -17.8 ps on 706 endpoints (NPU spill inputs into their capture registers); electrical passes. The hold misses were not traced. The revision's other sign-off items were not run on E2.
 
+Run E3 on T30
+-------------
+
+``make eco`` on T30's final top, the script unchanged since E1 (4 threads). Figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E3
+   * - setup at SS, worst and total, in the flow's timing
+     - -257.8 ps, -71.5 ns
+   * - hold at FF
+     - +1.1 ps
+   * - cells added, removed, resized, moved (``make check-revision``)
+     - 7,148, 2,433, 7,141, 1,378 of 125,934: 14.37%, over the 6% limit
+   * - clock arrivals against the base
+     - pass: at most 3.92 ps at SS, 3.45 ps at FF and 3.56 ps at TT over 148,014 clock pins (limit 10 ps)
+   * - equivalence with the unchanged RTL (``make eq-acc_top_eco``)
+     - EQUIVALENT
+
+On T30 the revision's repairs resized more than three times the cells they resized on T19 (7,141 against 848) and added 7,148 cells against 2,072, so the disturbance check fails. Its worst setup miss is the output ``axi_arvalid`` from its channel's reset synchroniser, a class that sign-off also read on E2. The cause of the larger repair was not traced, and no sign-off item was run on E3.
+
 What was not run
 ----------------
 
