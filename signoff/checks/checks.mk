@@ -47,6 +47,24 @@ check-clock-tree: $(foreach level,$(LEVELS),check-clock-tree-$(level))
 # Setup and hold across the hierarchy; the slice's own run serves as a trial of the script.
 check-flat-timing: check-flat-timing-acc_top
 
+# A scan flop behind a clock gate and one not, in tests/cases: with scan_en held at 1 the completeness part of
+# the flat check must fail on the gated flop, and with scan_en free it must pass.
+.PHONY: check-flat-timing-case
+check-flat-timing-case:
+	@mkdir -p $(CHECK_DIR)
+	@for free in 0 1; do \
+	  log=$(CHECK_DIR)/gated_scan_pair.free$$free.log; \
+	  env NETLIST=tests/cases/gated_scan_pair.v TOP=gated_scan_pair SDC=tests/cases/gated_scan_pair.shift.sdc \
+	    SCAN_EN_FREE=$$free PLATFORM_DIR=$(PLATFORM_DIR) \
+	    sta -no_splash -exit signoff/checks/endpoint_case.tcl > $$log 2>&1; \
+	  echo "exit $$?" >> $$log; \
+	  grep -h -E '^(ENDPOINTS|  fail:)' $$log; \
+	done
+	@grep -q -x 'exit 1' $(CHECK_DIR)/gated_scan_pair.free0.log && grep -q 'no clock edge, such as u_gated/CLK' $(CHECK_DIR)/gated_scan_pair.free0.log \
+	  || { echo "the check did not fail on the gated flop with scan_en held at 1"; exit 1; }
+	@grep -q -x 'exit 0' $(CHECK_DIR)/gated_scan_pair.free1.log && grep -q '^ENDPOINTS PASS' $(CHECK_DIR)/gated_scan_pair.free1.log \
+	  || { echo "the check did not pass with scan_en free"; exit 1; }
+
 # THRESHOLD MIX
 # The top counts its own cells and every slice's.
 check-vt: $(foreach level,$(LEVELS),check-vt-$(level))

@@ -1,0 +1,186 @@
+# ENDPOINT COMPLETENESS
+# endpoint_failures EXEMPT returns why some part of the design is not timed, and an empty list when every register
+# is clocked and every endpoint has a setup and a hold check. It leaves its counts in ::endpoint_counts.
+#
+# A clock gate whose scan enable is held at 1 passes no rising edge in the timer, and check_setup then names only
+# the outputs beyond the registers behind it, not the registers. The clock pins and endpoints are therefore also
+# read one by one.
+#
+# EXEMPT is a list of {side kind values reason}, side setup or hold. An endpoint without a check on that side is
+# exempt when its name matches a glob of values (kind pins), or when every path of the other side to it starts at
+# a port in values (kind ports) or is launched by a clock in values other than the capturing one (kind clocks).
+proc endpoint_failures {exempt} {
+    set failures {}
+    set ::endpoint_counts {check_setup 0 unclocked 0 endpoints 0 constant 0 exempt 0 setup 0 hold 0}
+
+    # TIMER'S OWN CHECKS
+    # Every section fails unless each of its items is an exempt endpoint.
+    with_output_to_variable report { check_setup -verbose }
+    set counts {}
+    set listed {}
+    set section ""
+    foreach line [split $report \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count section]} {
+            dict set counts $section $count
+            dict set listed $section {}
+        } elseif {$section ne "" && [regexp {^\s+(\S.*)$} $line -> item]} {
+            dict lappend listed $section [string trim $item]
+        } else {
+            lappend failures "cannot read the check_setup line '$line'"
+        }
+    }
+    dict for {section count} $counts {
+        set items [dict get $listed $section]
+        if {![string match *loop* $section] && [llength $items] != $count} {
+            lappend failures "check_setup gives $count $section but lists [llength $items]"
+        }
+        set unexplained {}
+        foreach item $items {
+            set pin [endpoint_pin $item]
+            if {$pin eq "" || ([exempt_reason $exempt setup $pin] eq "" && [exempt_reason $exempt hold $pin] eq "")} {
+                lappend unexplained $item
+            }
+        }
+        if {[llength $unexplained]} {
+            lappend failures "check_setup: $count $section, such as [join [lrange $unexplained 0 2] {, }]"
+        }
+        puts "  check_setup: $count $section"
+        dict incr ::endpoint_counts check_setup $count
+    }
+
+    # CLOCK EDGES AT EVERY REGISTER
+    # Both edges, early and late, at every flop and SRAM clock pin.
+    set clock_pins [all_registers -clock_pins]
+    set unclocked {}
+    foreach pin $clock_pins {
+        foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+            if {![finite [get_property $pin $property]]} {
+                lappend unclocked [get_full_name $pin]
+                break
+            }
+        }
+    }
+    puts "  clock pins: [llength $clock_pins], [llength $unclocked] without a clock edge"
+    dict set ::endpoint_counts unclocked [llength $unclocked]
+    if {![llength $clock_pins]} {
+        lappend failures "no register clock pin"
+    }
+    if {[llength $unclocked]} {
+        lappend failures "[llength $unclocked] register clock pins get no clock edge, such as [join [lrange $unclocked 0 2] {, }]"
+    }
+
+    # SETUP AND HOLD AT EVERY ENDPOINT
+    # An endpoint held constant by case analysis has nothing to time.
+    if {![llength [info commands sta::endpoints]]} {
+        lappend failures "the timer gives no endpoint list"
+        return $failures
+    }
+    set endpoints [sta::endpoints]
+    if {![llength $endpoints] || [llength $endpoints] != [sta::endpoint_count]} {
+        lappend failures "the timer lists [llength $endpoints] endpoints and counts [sta::endpoint_count]"
+    }
+    set missing {setup {} hold {}}
+    set exempted {}
+    foreach pin $endpoints {
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            dict incr ::endpoint_counts constant
+            continue
+        }
+        foreach {side property} {setup slack_max hold slack_min} {
+            if {[finite [get_property $pin $property]]} {
+                continue
+            }
+            set reason [exempt_reason $exempt $side $pin]
+            if {$reason eq ""} {
+                dict lappend missing $side [get_full_name $pin]
+            } else {
+                dict incr exempted "$side, $reason"
+            }
+        }
+    }
+    dict set ::endpoint_counts endpoints [llength $endpoints]
+    puts "  endpoints: [llength $endpoints], [dict get $::endpoint_counts constant] constant"
+    dict for {reason count} $exempted {
+        puts "  exempt $count: $reason"
+        dict incr ::endpoint_counts exempt $count
+    }
+    dict for {side names} $missing {
+        puts "  without $side: [llength $names]"
+        dict set ::endpoint_counts $side [llength $names]
+        if {[llength $names]} {
+            lappend failures "[llength $names] endpoints have no $side check, such as [join [lrange $names 0 2] {, }]"
+        }
+    }
+    return $failures
+}
+
+proc finite {value} {
+    expr {[string is double -strict $value] && abs($value) < 1e6}
+}
+
+# The pin or port of an endpoint that check_setup names, or "" for another kind of item.
+proc endpoint_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+        return $pin
+    }
+    set port [get_ports -quiet $name]
+    if {[llength $port] == 1} {
+        return [sta::get_port_pin_arg endpoint $port error]
+    }
+    return ""
+}
+
+proc exempt_reason {exempt side pin} {
+    foreach entry $exempt {
+        lassign $entry entry_side kind values reason
+        if {$entry_side ne $side} {
+            continue
+        }
+        if {$kind eq "pins"} {
+            foreach pattern $values {
+                if {[string match $pattern [get_full_name $pin]]} {
+                    return $reason
+                }
+            }
+        } elseif {[launched_only_by $pin [expr {$side eq "hold" ? "max" : "min"}] $kind $values]} {
+            return $reason
+        }
+    }
+    return ""
+}
+
+# Whether every path of one side to the pin starts at one of the ports, or is launched by one of the clocks and
+# captured by another. A search that may have stopped short proves nothing.
+proc launched_only_by {pin delay kind values} {
+    set limit 1000
+    set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count $limit -endpoint_path_count $limit -unique_paths_to_endpoint]
+    if {![llength $paths] || [llength $paths] >= $limit} {
+        return 0
+    }
+    foreach path $paths {
+        set start [get_property $path startpoint]
+        if {$kind eq "ports"} {
+            if {![sta::Pin_is_top_level_port $start] || [get_full_name $start] ni $values} {
+                return 0
+            }
+        } elseif {$kind eq "clocks"} {
+            set launch [get_property $path startpoint_clock]
+            set capture [get_property $path endpoint_clock]
+            if {$launch eq "NULL" || $capture eq "NULL"} {
+                return 0
+            }
+            set launch [get_name $launch]
+            set capture [get_name $capture]
+            if {$launch eq $capture || $launch ni $values || $capture ni $values} {
+                return 0
+            }
+        } else {
+            error "exemption kind '$kind' is not pins, ports or clocks"
+        }
+    }
+    return 1
+}
