@@ -44,7 +44,8 @@ $(foreach level,$(LEVELS),$(eval $(call timing_rules,$(level))))
 check-clock-tree: $(foreach level,$(LEVELS),check-clock-tree-$(level))
 
 # FLAT TIMING
-# Setup and hold across the hierarchy; the slice's own run serves as a trial of the script.
+# Setup and hold across the hierarchy, and every register clocked and every endpoint timed; the slice's own run
+# serves as a trial of the script.
 check-flat-timing: check-flat-timing-acc_top
 
 # A scan flop behind a clock gate and one not, in tests/cases: with scan_en held at 1 the completeness part of

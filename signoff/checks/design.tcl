@@ -58,7 +58,10 @@ foreach vt {L R SL} {
 }
 
 # The SRAMs have a typical view only, which is read at every corner.
-lappend libraries $lib_dir/fakeram7_64x256.lib $lib_dir/fakeram7_2048x39.lib
+set typical_only {fakeram7_64x256 fakeram7_2048x39}
+foreach sram $typical_only {
+    lappend libraries $lib_dir/$sram.lib
+}
 
 foreach path [concat $inputs $libraries] {
     if {![file readable $path]} {
