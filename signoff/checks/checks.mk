@@ -13,6 +13,14 @@ checks: check-clock-tree check-flat-timing check-vt check-scan check-ir-acc_top 
 # views under each slice instance.
 final_netlist = $(BUILD)/$(1)/6_final.v
 
+# SIGN-OFF'S PARASITICS
+# SPEF_DIR_LEVEL names the output folder of a sign-off run that extracted the level (such as --only slack), and
+# the timing checks then read its parasitics/CORNER.spef in place of the flow's. The top needs the slice's too.
+SPEF_DIR_acc_slice ?=
+SPEF_DIR_acc_top ?=
+spef_dirs = $(if $(SPEF_DIR_$(1)),SPEF_DIR=$(abspath $(SPEF_DIR_$(1)))) \
+  $(if $(and $(filter acc_top,$(1)),$(SPEF_DIR_acc_slice)),SLICE_SPEF_DIR=$(abspath $(SPEF_DIR_acc_slice)))
+
 # TIMING SESSIONS
 # $(call timing_sessions,SCRIPT,LEVEL,CORNERS,MODES,NAME) loads one corner and one mode a session, runs every
 # session even after a failure so that all figures are written, and fails at the end.
@@ -21,7 +29,7 @@ define timing_sessions
 for corner in $(3); do \
   for mode in $(4); do \
     log=$(CHECK_DIR)/$(2).$$$$mode.$$$$corner.$(5).log; \
-    env LEVEL=$(2) CORNER=$$$$corner MODE=$$$$mode BUILD=$(BUILD) CHECK_OUT=$(CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+    env LEVEL=$(2) CORNER=$$$$corner MODE=$$$$mode BUILD=$(BUILD) CHECK_OUT=$(CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(call spef_dirs,$(2)) \
       sta -no_splash -exit -threads $(THREADS) signoff/checks/$(1) > $$$$log 2>&1 || failed=1; \
     grep -h -E '^(CLOCK TREE|FLAT TIMING|  (earliest|latest|flops|SRAMs|fail:))' $$$$log || tail -5 $$$$log; \
   done; \

@@ -45,6 +45,24 @@ if {$level eq "acc_top"} {
     lappend inputs $slice_netlist $slice_spef
 }
 
+# SIGN-OFF'S PARASITICS
+# SPEF_DIR names the output folder of a sign-off run that extracted the level, and SLICE_SPEF_DIR the slice's,
+# whose extraction then replaces the flow's. The top takes both or neither, since a figure on the flow's
+# extraction of one level and sign-off's of the other belongs to no layout as either reads it.
+set spef_dir [setting SPEF_DIR ""]
+set slice_spef_dir [setting SLICE_SPEF_DIR ""]
+if {$level eq "acc_top" && ($spef_dir eq "") != ($slice_spef_dir eq "")} {
+    fail "$level $corner: SPEF_DIR is '$spef_dir' and SLICE_SPEF_DIR '$slice_spef_dir', so one level would keep the flow's parasitics"
+}
+if {$spef_dir ne ""} {
+    set spef [file join $spef_dir parasitics [dict get $corner_tags $corner].spef]
+    lset inputs 1 $spef
+    if {$level eq "acc_top"} {
+        set slice_spef [file join $slice_spef_dir parasitics [dict get $corner_tags $corner].spef]
+        lset inputs 4 $slice_spef
+    }
+}
+
 set tag [dict get $corner_tags $corner]
 set lib_dir [file join $platform_dir lib NLDM]
 set libraries {}
@@ -159,4 +177,4 @@ foreach line [split $annotation \n] {
 if {[llength $unannotated]} {
     fail "$level $corner: [llength $unannotated] loaded drivers have no parasitics, such as [lindex $unannotated 0]"
 }
-puts "$check $level $corner: [llength $leaves] cells, [llength $slices] slices, parasitics from [file tail $spef]"
+puts "$check $level $corner: [llength $leaves] cells, [llength $slices] slices, parasitics from $spef"
