@@ -1,17 +1,19 @@
 # ENDPOINT COMPLETENESS
-# endpoint_failures EXEMPT returns why some part of the design is not timed, and an empty list when every register
-# is clocked and every endpoint has a setup and a hold check. It leaves its counts in ::endpoint_counts.
+# endpoint_failures EXEMPT returns why some part of the design is not timed, an empty list when every register is
+# clocked and every endpoint has a setup and a hold check, and leaves its counts in ::endpoint_counts. Behind a
+# clock gate whose scan enable is held at 1 the timer passes no rising edge, and check_setup then names only the
+# outputs beyond the gated registers, so the clock pins and endpoints are read one by one as well.
 #
-# A clock gate whose scan enable is held at 1 passes no rising edge in the timer, and check_setup then names only
-# the outputs beyond the registers behind it, not the registers. The clock pins and endpoints are therefore also
-# read one by one.
-#
-# EXEMPT is a list of {side kind values reason}, side setup or hold. An endpoint without a check on that side is
-# exempt when its name matches a glob of values (kind pins), or when every path of the other side to it starts at
-# a port in values (kind ports) or is launched by a clock in values other than the capturing one (kind clocks).
+# EXEMPT holds {side kind values reason}, side setup or hold. An endpoint without a check on that side is exempt
+# when its name matches a glob of values (kind pins), or when each path of the other side to it starts at a port
+# of values (kind ports) or at a register launched by a clock of values and captured by another (kind clocks).
+# Drivers without a load and inputs of cells whose outputs are held constant are always exempt.
 proc endpoint_failures {exempt} {
     set failures {}
     set ::endpoint_counts {check_setup 0 unclocked 0 endpoints 0 constant 0 exempt 0 setup 0 hold 0}
+
+    # Arrivals and the case analysis's constants must be up to date before any pin is read.
+    sta::find_timing
 
     # TIMER'S OWN CHECKS
     # Every section fails unless each of its items is an exempt endpoint.
@@ -40,7 +42,7 @@ proc endpoint_failures {exempt} {
         set unexplained {}
         foreach item $items {
             set pin [endpoint_pin $item]
-            if {$pin eq "" || ([exempt_reason $exempt setup $pin] eq "" && [exempt_reason $exempt hold $pin] eq "")} {
+            if {$pin eq "" || ([dead_end_reason $pin] eq "" && [exempt_reason $exempt setup $pin] eq "" && [exempt_reason $exempt hold $pin] eq "")} {
                 lappend unexplained $item
             }
         }
@@ -93,7 +95,10 @@ proc endpoint_failures {exempt} {
             if {[finite [get_property $pin $property]]} {
                 continue
             }
-            set reason [exempt_reason $exempt $side $pin]
+            set reason [dead_end_reason $pin]
+            if {$reason eq ""} {
+                set reason [exempt_reason $exempt $side $pin]
+            }
             if {$reason eq ""} {
                 dict lappend missing $side [get_full_name $pin]
             } else {
@@ -134,7 +139,38 @@ proc endpoint_pin {name} {
     return ""
 }
 
+# Where nothing is timed beyond an endpoint: a driver without a load, or an input of a cell whose every output
+# the mode's case analysis holds constant. Neither leaves a register or port untimed.
+proc dead_end_reason {pin} {
+    if {[sta::Pin_is_top_level_port $pin]} {
+        return ""
+    }
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || ![llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]]]} {
+            return "drives nothing"
+        }
+        return ""
+    }
+    if {$direction ne "input"} {
+        return ""
+    }
+    set cell [get_cells -of_objects $pin]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {![llength $outputs]} {
+        return ""
+    }
+    foreach output $outputs {
+        if {[sta::pin_sim_logic_value $output] ni {0 1}} {
+            return ""
+        }
+    }
+    return "input of a cell whose output is held constant by case analysis"
+}
+
 proc exempt_reason {exempt side pin} {
+    set path_entries {}
     foreach entry $exempt {
         lassign $entry entry_side kind values reason
         if {$entry_side ne $side} {
@@ -146,41 +182,59 @@ proc exempt_reason {exempt side pin} {
                     return $reason
                 }
             }
-        } elseif {[launched_only_by $pin [expr {$side eq "hold" ? "max" : "min"}] $kind $values]} {
-            return $reason
-        }
-    }
-    return ""
-}
-
-# Whether every path of one side to the pin starts at one of the ports, or is launched by one of the clocks and
-# captured by another. A search that may have stopped short proves nothing.
-proc launched_only_by {pin delay kind values} {
-    set limit 1000
-    set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count $limit -endpoint_path_count $limit -unique_paths_to_endpoint]
-    if {![llength $paths] || [llength $paths] >= $limit} {
-        return 0
-    }
-    foreach path $paths {
-        set start [get_property $path startpoint]
-        if {$kind eq "ports"} {
-            if {![sta::Pin_is_top_level_port $start] || [get_full_name $start] ni $values} {
-                return 0
-            }
-        } elseif {$kind eq "clocks"} {
-            set launch [get_property $path startpoint_clock]
-            set capture [get_property $path endpoint_clock]
-            if {$launch eq "NULL" || $capture eq "NULL"} {
-                return 0
-            }
-            set launch [get_name $launch]
-            set capture [get_name $capture]
-            if {$launch eq $capture || $launch ni $values || $capture ni $values} {
-                return 0
-            }
+        } elseif {$kind in {ports clocks}} {
+            lappend path_entries $entry
         } else {
             error "exemption kind '$kind' is not pins, ports or clocks"
         }
     }
-    return 1
+    if {![llength $path_entries]} {
+        return ""
+    }
+
+    # Every path of the other side must be covered, and a search that may have stopped short proves nothing.
+    set limit 1000
+    set delay [expr {$side eq "hold" ? "max" : "min"}]
+    set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count $limit -endpoint_path_count $limit -unique_paths_to_endpoint]
+    if {![llength $paths] || [llength $paths] >= $limit} {
+        return ""
+    }
+    set reasons {}
+    foreach path $paths {
+        set covered ""
+        foreach entry $path_entries {
+            lassign $entry entry_side kind values reason
+            if {[path_starts_at $path $kind $values]} {
+                set covered $reason
+                break
+            }
+        }
+        if {$covered eq ""} {
+            return ""
+        }
+        if {$covered ni $reasons} {
+            lappend reasons $covered
+        }
+    }
+    return [join [lsort $reasons] " and "]
+}
+
+# Whether a path starts at one of the ports, or at a register launched by one of the clocks and captured by
+# another. An input port's delay names a clock too, but a path from it is no crossing between registers.
+proc path_starts_at {path kind values} {
+    set start [get_property $path startpoint]
+    if {$kind eq "ports"} {
+        return [expr {[sta::Pin_is_top_level_port $start] && [get_full_name $start] in $values}]
+    }
+    if {[sta::Pin_is_top_level_port $start]} {
+        return 0
+    }
+    set launch [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    if {$launch eq "NULL" || $capture eq "NULL"} {
+        return 0
+    }
+    set launch [get_name $launch]
+    set capture [get_name $capture]
+    return [expr {$launch ne $capture && $launch in $values && $capture in $values}]
 }

@@ -44,8 +44,13 @@ foreach {check_kind side} {setup max hold min} {
 }
 
 # ENDPOINTS
-# Every register clocked and every endpoint with a setup and a hold check, apart from the exemptions below.
-set exempt {}
+# Every register clocked and every endpoint with a setup and a hold check. Hold is exempt only where the
+# constraints make it false: from the reset pins, whose assertion is asynchronous and bounded by set_max_delay,
+# and between registers of core_clk and reg_clk, which have no phase relation and cross through synchronisers.
+set exempt {
+    {hold ports {core_rst_n reg_rst_n} "hold from the reset pins is false by the constraints"}
+    {hold clocks {core_clk reg_clk} "hold between core_clk and reg_clk registers is false by the constraints"}
+}
 set failures [endpoint_failures $exempt]
 set counts $::endpoint_counts
 puts [format "%s %s %s %s endpoints: %d, %d without setup, %d without hold, %d exempt, %d unclocked registers, %d check_setup warnings" \
