@@ -7,7 +7,7 @@
 # EXEMPT holds {side kind values reason}, side setup or hold. An endpoint without a check on that side is exempt
 # when its name matches a glob of values (kind pins), or when each path of the other side to it starts at a port
 # of values (kind ports) or at a register launched by a clock of values and captured by another (kind clocks).
-# Drivers without a load and inputs of cells whose outputs are held constant are always exempt.
+# Drivers without a load and inputs whose every arc the case analysis disables are always exempt.
 proc endpoint_failures {exempt} {
     set failures {}
     set ::endpoint_counts {check_setup 0 unclocked 0 endpoints 0 constant 0 exempt 0 setup 0 hold 0}
@@ -139,8 +139,9 @@ proc endpoint_pin {name} {
     return ""
 }
 
-# Where nothing is timed beyond an endpoint: a driver without a load, or an input of a cell whose every output
-# the mode's case analysis holds constant. Neither leaves a register or port untimed.
+# Where nothing is timed beyond an endpoint: a driver without a load, or a cell input whose every arc the mode's
+# case analysis disables (an output held constant, or another input that decides it). Neither leaves a register or
+# port untimed.
 proc dead_end_reason {pin} {
     if {[sta::Pin_is_top_level_port $pin]} {
         return ""
@@ -156,17 +157,22 @@ proc dead_end_reason {pin} {
     if {$direction ne "input"} {
         return ""
     }
-    set cell [get_cells -of_objects $pin]
-    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-    if {![llength $outputs]} {
-        return ""
-    }
-    foreach output $outputs {
-        if {[sta::pin_sim_logic_value $output] ni {0 1}} {
-            return ""
+    set arcs 0
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        if {[catch {get_timing_edges -from $pin -to $output} edges]} {
+            continue
+        }
+        foreach edge $edges {
+            if {![sta::Edge_is_disabled_constant $edge]} {
+                return ""
+            }
+            incr arcs
         }
     }
-    return "input of a cell whose output is held constant by case analysis"
+    if {!$arcs} {
+        return ""
+    }
+    return "every arc of the input disabled by case analysis"
 }
 
 proc exempt_reason {exempt side pin} {
