@@ -13,8 +13,8 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
     set scan_enable [sta::get_port_pin_arg scan_en [get_ports scan_en] error]
-    if {[sta::pin_sim_logic_value $scan_enable] ne "X"} {
-        fail "$level $mode $corner: scan_en is held at [sta::pin_sim_logic_value $scan_enable] although shift_scan_en_free is set"
+    if {[sta::pin_case_logic_value $scan_enable] ne "X"} {
+        fail "$level $mode $corner: scan_en is held at [sta::pin_case_logic_value $scan_enable] although shift_scan_en_free is set"
     }
 }
 
