@@ -13,6 +13,14 @@ checks: check-clock-tree check-flat-timing check-vt check-scan check-ir-acc_top 
 # views under each slice instance.
 final_netlist = $(BUILD)/$(1)/6_final.v
 
+# SIGN-OFF'S PARASITICS
+# SPEF_DIR_LEVEL names the output folder of a sign-off run that extracted the level (such as --only slack), and
+# the timing checks then read its parasitics/CORNER.spef in place of the flow's. The top needs the slice's too.
+SPEF_DIR_acc_slice ?=
+SPEF_DIR_acc_top ?=
+spef_dirs = $(if $(SPEF_DIR_$(1)),SPEF_DIR=$(abspath $(SPEF_DIR_$(1)))) \
+  $(if $(and $(filter acc_top,$(1)),$(SPEF_DIR_acc_slice)),SLICE_SPEF_DIR=$(abspath $(SPEF_DIR_acc_slice)))
+
 # TIMING SESSIONS
 # $(call timing_sessions,SCRIPT,LEVEL,CORNERS,MODES,NAME) loads one corner and one mode a session, runs every
 # session even after a failure so that all figures are written, and fails at the end.
@@ -21,7 +29,7 @@ define timing_sessions
 for corner in $(3); do \
   for mode in $(4); do \
     log=$(CHECK_DIR)/$(2).$$$$mode.$$$$corner.$(5).log; \
-    env LEVEL=$(2) CORNER=$$$$corner MODE=$$$$mode BUILD=$(BUILD) CHECK_OUT=$(CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+    env LEVEL=$(2) CORNER=$$$$corner MODE=$$$$mode BUILD=$(BUILD) CHECK_OUT=$(CHECK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(call spef_dirs,$(2)) \
       sta -no_splash -exit -threads $(THREADS) signoff/checks/$(1) > $$$$log 2>&1 || failed=1; \
     grep -h -E '^(CLOCK TREE|FLAT TIMING|  (earliest|latest|flops|SRAMs|fail:))' $$$$log || tail -5 $$$$log; \
   done; \
@@ -44,8 +52,27 @@ $(foreach level,$(LEVELS),$(eval $(call timing_rules,$(level))))
 check-clock-tree: $(foreach level,$(LEVELS),check-clock-tree-$(level))
 
 # FLAT TIMING
-# Setup and hold across the hierarchy; the slice's own run serves as a trial of the script.
+# Setup and hold across the hierarchy, and every register clocked and every endpoint timed; the slice's own run
+# serves as a trial of the script.
 check-flat-timing: check-flat-timing-acc_top
+
+# A scan flop behind a clock gate and one not, in tests/cases: with scan_en held at 1 the completeness part of
+# the flat check must fail on the gated flop, and with scan_en free it must pass.
+.PHONY: check-flat-timing-case
+check-flat-timing-case:
+	@mkdir -p $(CHECK_DIR)
+	@for free in 0 1; do \
+	  log=$(CHECK_DIR)/gated_scan_pair.free$$free.log; \
+	  env NETLIST=tests/cases/gated_scan_pair.v TOP=gated_scan_pair SDC=tests/cases/gated_scan_pair.shift.sdc \
+	    SCAN_EN_FREE=$$free PLATFORM_DIR=$(PLATFORM_DIR) \
+	    sta -no_splash -exit signoff/checks/endpoint_case.tcl > $$log 2>&1; \
+	  echo "exit $$?" >> $$log; \
+	  grep -h -E '^(ENDPOINTS|  fail:)' $$log; \
+	done
+	@grep -q -x 'exit 1' $(CHECK_DIR)/gated_scan_pair.free0.log && grep -q 'no clock edge, such as u_gated/CLK' $(CHECK_DIR)/gated_scan_pair.free0.log \
+	  || { echo "the check did not fail on the gated flop with scan_en held at 1"; exit 1; }
+	@grep -q -x 'exit 0' $(CHECK_DIR)/gated_scan_pair.free1.log && grep -q '^ENDPOINTS PASS' $(CHECK_DIR)/gated_scan_pair.free1.log \
+	  || { echo "the check did not pass with scan_en free"; exit 1; }
 
 # THRESHOLD MIX
 # The top counts its own cells and every slice's.
