@@ -305,7 +305,7 @@ Sign-off (``--only slack,electrical,ir``, ``runs/signoff/acc_top_t30.txt``): ele
 
 The spill framing path, T28's worst (-37.0 ps), no longer fails, and the broadcast into ``u_slice3`` is down to -4.8 ps. The layout differs from T28 from placement on (new synthesis of a changed netlist), so the gain is not attributed to the RTL change; the gather from ``u_slice0`` and the spill inputs' short window remain.
 
-Flat timing (``make check-flat-timing-acc_top``, with its new endpoint check and both SRAM views derated as typical-only views) on T30 with the flow's parasitics: functional setup at SS -1.0 ps on one gather register, hold +22.0 ps at SS and +3.7 ps at FF; shift setup +424.2 ps at SS and +577.1 ps at FF, hold as in the functional mode. The shift sessions fail on 81 endpoints with no check, the SE pins of the ``reg_clk`` registers: T29's fix takes the free scan enable off ``reg_clk`` altogether, and it has no input delay on that clock. Giving it one, with false paths only across the two clocks, would time those pins; that is a layout input and waits for the next layout. The sign-off ``clocks`` and ``ir`` items on T30 had not finished when this record was written.
+Flat timing (``make check-flat-timing-acc_top``, with its new endpoint check and both SRAM views derated as typical-only views) on T30 with the flow's parasitics: functional setup at SS -1.0 ps on one gather register, hold +22.0 ps at SS and +3.7 ps at FF; shift setup +424.2 ps at SS and +577.1 ps at FF, hold as in the functional mode. The shift sessions fail on 81 endpoints with no check, the SE pins of the ``reg_clk`` registers: T29's fix takes the free scan enable off ``reg_clk`` altogether, and it has no input delay on that clock. Giving it one, with false paths only across the two clocks, would time those pins; that is a layout input and waits for the next layout. The sign-off ``clocks`` item on T30 had not finished when this record was written; the ``ir`` item's second run read VDD at 4.45% at ``u_slice2``'s centre (the single-node model of the tool row) before its VSS net finished.
 
 Summary
 -------
