@@ -357,6 +357,16 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - not recorded
      - not recorded
      - `top_eco`_
+   * - T31 (trial: NPU ports at the revision's budget in the repairs)
+     - acc_top
+     - final (fill)
+     - -57.3
+     - -5,546
+     - -29.3
+     - 281 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 20,918
+     - `top_closure`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst

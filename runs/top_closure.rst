@@ -307,6 +307,42 @@ The spill framing path, T28's worst (-37.0 ps), no longer fails, and the broadca
 
 Flat timing (``make check-flat-timing-acc_top``, with its new endpoint check and both SRAM views derated as typical-only views) on T30 with the flow's parasitics: functional setup at SS -1.0 ps on one gather register, hold +22.0 ps at SS and +3.7 ps at FF; shift setup +424.2 ps at SS and +577.1 ps at FF, hold as in the functional mode. The shift sessions fail on 81 endpoints with no check, the SE pins of the ``reg_clk`` registers: T29's fix takes the free scan enable off ``reg_clk`` altogether, and it has no input delay on that clock. Giving it one, with false paths only across the two clocks, would time those pins; that is a layout input and waits for the next layout. The sign-off ``clocks`` item on T30 had not finished when this record was written; the ``ir`` item's second run read VDD at 4.45% at ``u_slice2``'s centre (the single-node model of the tool row) before its VSS net finished.
 
+Clock tree of T30
+-----------------
+
+``make check-clock-tree-acc_top`` on T30, over every flop and SRAM clock pin of ``core_clk``, with the flow's extraction and then with the parasitics of sign-off's ``--only slack`` run on T30 (``SPEF_DIR_acc_top``, and the slice's own run for ``SPEF_DIR_acc_slice``):
+
+::
+
+    corner   flow's extraction             sign-off's parasitics
+    SS       584.1 to 661.1 ps (76.9 ps)   665.2 to 740.7 ps (75.5 ps)
+    TT       454.4 to 516.0 ps (61.6 ps)   552.3 to 616.1 ps (63.9 ps)
+    FF       384.8 to 444.7 ps (59.9 ps)   491.1 to 555.7 ps (64.6 ps)
+
+The 650-ps target is missed at SS on both readings, at reload gather registers behind their clock gates on the south taps (``g_gathered[4].captured[6]`` by the flow, ``g_gathered[2].captured[58]`` by sign-off's parasitics). T19 read at most 649.6 ps by the flow. Sign-off's extraction puts every sink some 80 ps later at SS, as the trunk's wide wires read slower there (section Flow and sign-off extraction). Skew is within 120 ps everywhere.
+
+Trial T31: the NPU ports at the revision's budget
+-------------------------------------------------
+
+The revision's disturbance on T30 comes from NPU port paths that meet the base's 320 ps but not the revision's 390 ps (``runs/top_eco.rst``, section Cause of the disturbance). Trial T31 ran T30's place, tree and route stages again from its floorplan database (four threads) with three changes, kept on a branch of their own and not on the main line:
+
+* the repairs of all three stages time the NPU ports at 390 ps (``NPU_FLOW_BUDGET``), while the reports keep the constraints as written;
+* the request inputs take the spill inputs' 20-ps lower minimum input delay in the routed repair, against T30's sign-off hold miss on them;
+* the shift SDC drives a free scan enable against ``reg_clk`` as well, with false paths only between the two clocks, so that the 81 scan-enable pins of the ``reg_clk`` registers are timed.
+
+::
+
+    stage                       T30                         T31
+    placement (NPU at 390 ps)   -37.2 ps                    +4.6 ps
+    tree (NPU at 390 ps)        -73.8 ps, TNS -5.54 ns      -58.3 ps, TNS -4.96 ns
+    port registers over 35.45   0 (2 gates moved)           552, worst +49.1 ps (3 gates moved)
+    routed setup                -1.2 ps, TNS -1.8 ps        -57.3 ps, TNS -5.55 ns
+    routed hold at FF           +0.8 ps                     -29.3 ps, TNS -2.46 ns
+    overflow                    447 tracks, 438 edges       281 tracks, 277 edges
+    router violations, area     0, 20,910 um2               0, 20,918 um2
+
+The route stage's step for late port registers moved three clock gates one stage up, after which 552 port registers stood more than 35.45 ps from the mean (T30: none). The routed repair then held hold at -49.3 ps through four rounds. Its worst hold path is an NPU spill input into a spill slot's capture register, clocked 79 ps after the budget's reference at FF, and with the NPU ports timed at 390 ps at SS the window left no room for hold cells there. The worst setup path is the spill broadcast into ``u_slice3`` (-57.3 ps). T31 was not taken. The NPU budget of the plan needs the spill slots' capture clocks near the reference first, and the late step's gate moves need a check of their effect before they are kept.
+
 Summary
 -------
 

@@ -196,7 +196,28 @@ Run E3 on T30
    * - equivalence with the unchanged RTL (``make eq-acc_top_eco``)
      - EQUIVALENT
 
-On T30 the revision's repairs resized more than three times the cells they resized on T19 (7,141 against 848) and added 7,148 cells against 2,072, so the disturbance check fails. Its worst setup miss is the output ``axi_arvalid`` from its channel's reset synchroniser, a class that sign-off also read on E2. The cause of the larger repair was not traced, and no sign-off item was run on E3.
+On T30 the revision's repairs resized more than three times the cells they resized on T19 (7,141 against 848) and added 7,148 cells against 2,072, so the disturbance check fails. Its worst setup miss is the output ``axi_arvalid`` from its channel's reset synchroniser, a class that sign-off also read on E2. No sign-off item was run on E3.
+
+Cause of the disturbance
+------------------------
+
+T30's final top was timed at SS with the flow's extraction under both sets of constraints, before any revision edit. Under the base's budgets 4 endpoints miss (worst -1.2 ps). Under the revision's, which take 70 ps from every NPU and AXI4 port path, 3,562 miss:
+
+::
+
+    class                                              endpoints   worst
+    npu_spill_data to the spill port                       2,048   -64.3 ps
+    npu_spill_tile, beat, layer_end, valid                    31   -64.2 ps
+    npu_req_* to the request port                             17   -64.0 ps
+    npu_reload_ready to the reload port                       15   -58.6 ps
+    reload port to npu_reload_data, beat, slot, error        782   -70.4 ps
+    npu_*_ready and npu_reload_valid outputs                   3   -57.8 ps
+    AXI4 inputs and outputs                                  664   -70.1 ps
+    slices' reload data to the gather registers                2    -1.2 ps
+
+So 2,896 NPU port paths miss by up to 70 ps before the revision moves a pin. The plan's budget table has the base closed to the revision's 390 ps on the NPU ports already, but the base's flow repairs them against the base's own 320 ps, and on T30 they end within a few ps of it. The revision's script must then mend them on routed wires around port registers that it may not move. Its first setup repair resized 6,088 cells (3,181 of them down, 1,386 to another threshold voltage) and added 1,133 buffers, a later round 3,028, and the NPU hold-cell step took out 1,318 hold cells, whose paths then took 1,525 new hold buffers. By the log these steps made 13,092 changes, some to the same cells, of the 18,100 that the check counts. The AXI4 pins' own edits, 3,457 cells (632 port buffers moved, 1,363 repeaters taken out, 1,462 laid in), are 2.7% of the top's cells.
+
+The fix belongs to the base: its repairs must time the NPU ports at 390 ps. Trial T31 tried that (``runs/top_closure.rst``, section Trial T31) and was not taken.
 
 What was not run
 ----------------
