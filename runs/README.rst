@@ -367,6 +367,36 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 20,918
      - `top_closure`_
+   * - E4 (revision on trial T31)
+     - acc_top
+     - final, revision script
+     - -343.8
+     - -101,364
+     - -36.1
+     - not recorded
+     - not recorded
+     - not recorded
+     - `top_closure`_
+   * - T32 (trial: T31's tree routed without the late port-register step)
+     - acc_top
+     - final (fill)
+     - -28.9
+     - -1,780
+     - -5.0
+     - 281 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 20,774
+     - `top_closure`_
+   * - E5 (revision on trial T32)
+     - acc_top
+     - final, revision script
+     - -284.1
+     - -91,116
+     - +0.8
+     - not recorded
+     - not recorded
+     - not recorded
+     - `top_closure`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst

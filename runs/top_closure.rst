@@ -341,7 +341,23 @@ The revision's disturbance on T30 comes from NPU port paths that meet the base's
     overflow                    447 tracks, 438 edges       281 tracks, 277 edges
     router violations, area     0, 20,910 um2               0, 20,918 um2
 
-The route stage's step for late port registers moved three clock gates one stage up, after which 552 port registers stood more than 35.45 ps from the mean (T30: none). The routed repair then held hold at -49.3 ps through four rounds. Its worst hold path is an NPU spill input into a spill slot's capture register, clocked 79 ps after the budget's reference at FF, and with the NPU ports timed at 390 ps at SS the window left no room for hold cells there. The worst setup path is the spill broadcast into ``u_slice3`` (-57.3 ps). T31 was not taken. The NPU budget of the plan needs the spill slots' capture clocks near the reference first, and the late step's gate moves need a check of their effect before they are kept.
+The route stage's step for late port registers moved three clock gates one stage up, after which 552 port registers stood more than 35.45 ps from the mean (T30: none). The routed repair then held hold at -49.3 ps through four rounds. Its worst hold path is an NPU spill input into a spill slot's capture register, clocked 79 ps after the budget's reference at FF, and with the NPU ports timed at 390 ps at SS the window left no room for hold cells there. The worst setup path is the spill broadcast into ``u_slice3`` (-57.3 ps). T31 was not taken. The late step's gate moves need a check of their effect before they are kept.
+
+Trial T32: T31 without the late step
+------------------------------------
+
+T32 routed T31's tree database again with the late port-register step off (``PORT_LATE=0``), all else as T31. No port register then stands over 35.45 ps from the mean (worst +35.1 ps). Routed, against the constraints as written: setup -28.9 ps, TNS -1.78 ns, worst the spill broadcast into ``u_slice0``; hold -5.0 ps at FF, TNS -11.9 ps, on a spill input; no router violation; cell area 20,774 um2. The routed repair itself, with the NPU ports at 390 ps, ended at -17.2 ps and hold -25.3 ps against its margins. So timing the NPU ports at 390 ps costs the base about 28 ps elsewhere on this floorplan, the broadcast first. T32 was not taken either.
+
+The revision was made on both trials, with the script unchanged:
+
+::
+
+    revision                 cells changed       setup at SS          hold at FF
+    E3 on T30                18,100 (14.37%)     -257.8 ps, -71.5 ns   +1.1 ps
+    E4 on T31                 3,927 (3.05%)      -343.8 ps, -101.4 ns  -36.1 ps
+    E5 on T32                 4,478 (3.54%)      -284.1 ps, -91.1 ns   +0.8 ps
+
+On T32 the revision's NPU hold-cell step found 294 NPU paths to close (T30: 1,593), and the disturbance passes. Its setup misses are then mostly the AXI4 ports themselves (``axi_arvalid`` -284.1 ps, ``axi_arready`` -254.3 ps, 276 ``axi_wready`` endpoints at -244.9 ps), whose logic stands some 450 um from the east edge, with NPU port paths still at -33.4 ps (355 spill inputs) and -30.9 ps (625 reload outputs).
 
 Summary
 -------

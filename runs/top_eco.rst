@@ -217,7 +217,7 @@ T30's final top was timed at SS with the flow's extraction under both sets of co
 
 So 2,896 NPU port paths miss by up to 70 ps before the revision moves a pin. The plan's budget table has the base closed to the revision's 390 ps on the NPU ports already, but the base's flow repairs them against the base's own 320 ps, and on T30 they end within a few ps of it. The revision's script must then mend them on routed wires around port registers that it may not move. Its first setup repair resized 6,088 cells (3,181 of them down, 1,386 to another threshold voltage) and added 1,133 buffers, a later round 3,028, and the NPU hold-cell step took out 1,318 hold cells, whose paths then took 1,525 new hold buffers. By the log these steps made 13,092 changes, some to the same cells, of the 18,100 that the check counts. The AXI4 pins' own edits, 3,457 cells (632 port buffers moved, 1,363 repeaters taken out, 1,462 laid in), are 2.7% of the top's cells.
 
-The fix belongs to the base: its repairs must time the NPU ports at 390 ps. Trial T31 tried that (``runs/top_closure.rst``, section Trial T31) and was not taken.
+The fix belongs to the base: its repairs must time the NPU ports at 390 ps. Trials T31 and T32 tried that (``runs/top_closure.rst``): on T32 the revision changes 3.54% of the cells, within the limit, but the base itself then misses by 28.9 ps, and neither trial was taken.
 
 What was not run
 ----------------
