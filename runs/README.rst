@@ -387,6 +387,16 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 20,774
      - `top_closure`_
+   * - T33 (trial: T30's tree routed with the request inputs' hold margin and the scan enable on both clocks)
+     - acc_top
+     - final (fill)
+     - +0.4
+     - 0
+     - +6.7
+     - 447 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 20,913
+     - `top_closure`_
    * - E5 (revision on trial T32)
      - acc_top
      - final, revision script

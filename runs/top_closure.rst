@@ -359,6 +359,21 @@ The revision was made on both trials, with the script unchanged:
 
 On T32 the revision's NPU hold-cell step found 294 NPU paths to close (T30: 1,593), and the disturbance passes. Its setup misses are then mostly the AXI4 ports themselves (``axi_arvalid`` -284.1 ps, ``axi_arready`` -254.3 ps, 276 ``axi_wready`` endpoints at -244.9 ps), whose logic stands some 450 um from the east edge, with NPU port paths still at -33.4 ps (355 spill inputs) and -30.9 ps (625 reload outputs).
 
+Trial T33: the request inputs' hold margin and the scan enable on both clocks
+-----------------------------------------------------------------------------
+
+T33 routed T30's own tree database again with two of T31's three changes and the NPU ports at the base's budget: the request inputs take the spill inputs' 20-ps lower minimum input delay in the routed repair, and the shift SDC drives a free scan enable against ``reg_clk`` as well, with false paths only between the two clocks. Against T30 (same tree, same overflow of 447 tracks on 438 edges):
+
+::
+
+    figure                          T30               T33
+    routed setup at SS              -1.2 ps, -1.8 ps  +0.4 ps, 0
+    routed hold at FF               +0.8 ps           +6.7 ps
+    port registers over 35.45 ps    0                 0 (worst -24.9 ps)
+    router violations, area         0, 20,910 um2     0, 20,913 um2
+
+The flow meets both setup and hold on T33. Both changes alter inputs of every layout stage (the shift SDC is read from placement on), so ``make`` would build the base again from placement with them, not reproduce T33. Neither was put on the main line in this record's commit, because the whole sign-off run of the top was made on T30; they are the next layout's first changes.
+
 Summary
 -------
 
