@@ -279,6 +279,11 @@ proc resolve_condition {condition} {
     return $value
 }
 
+# A flag that the constraints compute from the flow's variables, and that later conditions test
+proc resolvable {condition} {
+    expr {![catch {$::resolver eval [list expr $condition]} value] && [string is boolean -strict $value]}
+}
+
 proc dedent {body} {
     set lines [split [string trim $body \n] \n]
     set indent 1000
@@ -325,6 +330,10 @@ foreach line [split $source_text \n] {
     } elseif {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]\s*$} $text -> variable]} {
         lassign [dict get $references $variable] clock name
         lappend output "set $variable \[list -clock $clock -reference_pin \[get_pins {$name}\]\]"
+    } elseif {[regexp {^\s*set\s+(\w+)\s+\[expr\s+\{(.*)\}\]\s*$} $text -> variable condition]
+              && [resolvable $condition]} {
+        $resolver eval [list set $variable [resolve_condition $condition]]
+        lappend resolved_names $variable
     } elseif {[regexp {^\s*if\s} $text]} {
         if {[catch {llength $text} words] || $words ni {3 5} || ($words == 5 && [lindex $text 3] ne "else")} {
             fail "$label: $source_file:$number has a condition of a form that is not resolved"
@@ -333,6 +342,12 @@ foreach line [split $source_text \n] {
             lappend output {*}[dedent [lindex $text 2]]
         } elseif {$words == 5} {
             lappend output {*}[dedent [lindex $text 4]]
+        } else {
+            # The comment above a block that sign-off skips describes nothing in the hand-off.
+            while {[llength $output] && [string match "#*" [lindex $output end]]
+                   && ![regexp {^# [A-Z0-9 ,./-]+$} [lindex $output end]]} {
+                set output [lrange $output 0 end-1]
+            }
         }
     } else {
         lappend output {*}[split $text \n]
