@@ -783,6 +783,20 @@ task automatic test_backpressure();
     request(random_below(4), 600 + i + (i / 32) % 4);
   end
   wait_idle(20000, "backpressure wide rows");
+
+  // Wide-row tiles one at a time, so that no tile follows them into the coder. The top reads each block
+  // while it is coded, and the coder's wait after row 29 then falls in the cycle in which the tile's last
+  // record has no record behind it. Whether two or three two-word cycles fill a queue depends on the phase
+  // of the reads against the coded words, which the two kinds of tile set opposite, so each slice codes
+  // one of each.
+  for (int i = 0; i < 8; i++) begin
+    spill(1000 + i, (i < 4) ? tile_wide_rows(2, 8) : tile_wide_rows(1, 6), i == 7);
+    wait_idle(2000, "backpressure wide rows alone");
+  end
+  for (int i = 0; i < 8; i++) begin
+    request(random_below(4), 1000 + i);
+  end
+  wait_idle(4000, "backpressure wide rows alone, reloads");
   check_counters("backpressure", 0);
 endtask
 
