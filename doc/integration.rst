@@ -57,8 +57,8 @@ Clocks
 ------
 
 * ``core_clk`` runs at 709 ps and ``reg_clk`` at 5 ns. They are asynchronous to each other, and the codec synchronises every crossing itself. In scan shift both run at 10 ns.
-* The insertion delay from the ``core_clk`` pin to every flop and SRAM clock pin is held to 650 ps with at most 120 ps of skew, to match the trees of the NPU clusters and the NoC bridge. On run T19 our clock-tree check reads late arrivals of 563.0 to 649.6 ps at SS (skew 86.6 ps), 441.1 to 510.2 ps at TT and 373.6 to 441.8 ps at FF. ``reg_clk`` reaches its 83 flops in 186.2 to 187.7 ps at SS. These are the flow's extraction. Sign-off reads the trunk's wide wires slower and puts the mean arrival at SS at 648.0 ps.
-* The revision changes no clock cell. Every clock pin of E2 is within 5.4 ps of its T19 arrival at SS, 6.6 ps at FF and 6.1 ps at TT (limit 10 ps).
+* The insertion delay from the ``core_clk`` pin to every flop and SRAM clock pin is to be held to 650 ps with at most 120 ps of skew, to match the trees of the NPU clusters and the NoC bridge. The base's layout of run T30 does not meet it at SS. Our clock-tree check reads 584.1 to 661.1 ps there (skew 76.9 ps) with the flow's extraction and 665.2 to 740.7 ps (skew 75.5 ps) with sign-off's parasitics, the latest at the reload gather registers. At TT (454.4 to 516.0 ps, and 552.3 to 616.1 ps on sign-off's parasitics) and at FF (384.8 to 444.7 ps, and 491.1 to 555.7 ps) it is met. ``reg_clk`` reaches its 83 flops in 207.4 to 208.7 ps at SS.
+* The revision changes no clock cell. Every clock pin of E3 is within 3.92 ps of its T30 arrival at SS, 3.45 ps at FF and 3.56 ps at TT (limit 10 ps).
 
 Port budgets
 ~~~~~~~~~~~~

@@ -372,7 +372,7 @@ T33 routed T30's own tree database again with two of T31's three changes and the
     port registers over 35.45 ps    0                 0 (worst -24.9 ps)
     router violations, area         0, 20,910 um2     0, 20,913 um2
 
-The flow meets both setup and hold on T33. Both changes alter inputs of every layout stage (the shift SDC is read from placement on), so ``make`` would build the base again from placement with them, not reproduce T33. Neither was put on the main line in this record's commit, because the whole sign-off run of the top was made on T30; they are the next layout's first changes.
+The flow meets both setup and hold on T33. Sign-off's ``slack`` and ``electrical`` items on it (``runs/signoff/acc_top_t33.txt``): electrical passes; setup at SS -20.1 ps on 747 endpoints, 3.35 ns in all, worst the reload gather from ``u_slice0`` as on T30 (-21.8 ps, 704, 2.94 ns); hold at FF -4.6 ps on 13 request inputs (T30: -11.7 ps on 12). The 20-ps margin recovers 7 ps of sign-off's hold there, and the request inputs need some 25 ps more than the flow reads, as the spill inputs did on T12. Both changes alter inputs of every layout stage (the shift SDC is read from placement on), so ``make`` would build the base again from placement with them, not reproduce T33. Neither was put on the main line in this record's commit, because the whole sign-off run of the top was made on T30; they are the next layout's first changes.
 
 Summary
 -------
