@@ -94,8 +94,11 @@ set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 # As above for the acknowledge and read data towards reg_clk.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-# A free scan enable also reaches chain 35's flops on reg_clk. It is driven against core_clk like the other scan
-# controls and is static through a shift, so the handshake's bound of 709 ps does not apply to it.
+# A free scan enable also reaches chain 35's flops on reg_clk, so it is driven against both clocks. It is static
+# through a shift, so the handshake's bound of 709 ps does not apply to it between the clocks.
 if {$scan_en_free} {
-  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+  set_input_delay {*}$register -max 2000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
+  set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 }

@@ -193,8 +193,9 @@ proc delay_early_port_registers {early cell} {
         set location [list [expr {$x / [llength $members] / $dbu}] [expr {$y / [llength $members] / $dbu}]]
         set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
             -buffer_name port_delay -net_name port_delay_net]
-        set_dont_touch $buffer
         incr added
+        # The second stage goes in behind the first before either is held, since no buffer can be inserted
+        # after a held driver.
         if {$stages == 2} {
             set out_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
             set second [insert_buffer -buffer_cell $cell -net $out_net -location $location \
@@ -202,6 +203,7 @@ proc delay_early_port_registers {early cell} {
             set_dont_touch $second
             incr added
         }
+        set_dont_touch $buffer
         incr moved [llength $loads]
         puts [format "  %s: %d port registers at %+.1f ps, %d delay stage(s)" $net [llength $loads] $offset $stages]
     }
@@ -321,9 +323,11 @@ if {[setting PORT_EARLY 20] > 0 || [setting PORT_LATE 20] > 0} {
 
 # Sign-off read hold on the spill inputs at the fast corner 19 ps worse than this stage did on the layout of
 # run T12, where their capture flops sit at the end of the die's longest clock branches. For the routed repair
-# their minimum input delay is taken 20 ps lower, so that only these paths get the extra margin.
+# their minimum input delay is taken 20 ps lower, so that only these paths get the extra margin. The request
+# inputs read some 25 ps worse at sign-off than here (run T30, and trial T33 with 20 ps), so they take 35 ps.
 source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports -filter "direction == input" npu_spill_*]
+set_input_delay {*}[at_mean_arrival core_clk] -min -35 [get_ports -filter "direction == input" npu_req_*]
 # Sign-off read hold on the scan inputs 9 ps short at the fast corner on run T16 (scan_in[8] to the write
 # engine's staging register), where this stage had met it, in both modes. Chains 0 to 34 shift on core_clk and
 # take the same extra margin; chain 35 shifts on reg_clk and keeps its own constraint.
@@ -369,6 +373,8 @@ check_placement
 write_stage 5_route
 
 # ROUTED TIMING
+# Reported against the constraints as written, without the repairs' margins.
+read_constraints
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_clocks 5_route.clock
 set_mode func
