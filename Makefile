@@ -73,6 +73,13 @@ PREVIOUS_cts := place
 PREVIOUS_route := cts
 PREVIOUS_final := route
 
+# The top closes its last misses by an ECO on the routed database, timed with sign-off's own parasitics of the
+# routed layout, ahead of the final stage.
+FILE_closure := 5_3_closure
+PREVIOUS_closure := route
+PREVIOUS_final_acc_top := closure
+previous = $(or $(PREVIOUS_$(2)_$(1)),$(PREVIOUS_$(2)))
+
 # The final stage's script serves both levels.
 stage_script = $(or $(SCRIPT_$(2)),flow/$(1)/$(2).tcl)
 SCRIPT_final := flow/final.tcl
@@ -94,7 +101,7 @@ endef
 stage_output = $(BUILD)/$(1)/$(FILE_$(2))$(if $(filter synth,$(2)),.v,.odb)
 
 # Scripts that run after the route (final stage, views) and the picture are no input of the stages before them.
-late_flow = flow/final.tcl flow/$(1)/views.tcl flow/picture.tcl
+late_flow = flow/final.tcl flow/$(1)/closure.tcl flow/$(1)/views.tcl flow/picture.tcl
 shared_flow = $(sort $(filter-out $(call late_flow,$(1)),$(wildcard flow/*.tcl)) \
   $(filter-out $(foreach stage,$(STAGES),flow/$(1)/$(stage).tcl) $(call late_flow,$(1)),$(wildcard flow/$(1)/*.tcl)))
 
@@ -119,9 +126,9 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 # PLACE AND ROUTE
 define stage_rules
-$(BUILD)/$(1)/$(FILE_$(2)).hash: $(BUILD)/$(1)/$(FILE_$(PREVIOUS_$(2))).done $(UPSTREAM_$(1)) FORCE
-	$$(call stamp,$$@,$(call stage_script,$(1),$(2)) $$(call shared_flow,$(1)) $$(call stage_output,$(1),$(PREVIOUS_$(2))) \
-	  $$(SDC_FUNC_$(1)) $$(SDC_SHIFT_$(1)) $$(UPSTREAM_$(1)) tools/tools.mk,$(1) $(2))
+$(BUILD)/$(1)/$(FILE_$(2)).hash: $(BUILD)/$(1)/$(FILE_$(call previous,$(1),$(2))).done $(UPSTREAM_$(1)) $(AFTER_$(1)_$(2)) FORCE
+	$$(call stamp,$$@,$(call stage_script,$(1),$(2)) $$(call shared_flow,$(1)) $$(call stage_output,$(1),$(call previous,$(1),$(2))) \
+	  $$(SDC_FUNC_$(1)) $$(SDC_SHIFT_$(1)) $$(UPSTREAM_$(1)) $(INPUTS_$(1)_$(2)) tools/tools.mk,$(1) $(2))
 
 $(BUILD)/$(1)/$(FILE_$(2)).done: $(BUILD)/$(1)/$(FILE_$(2)).hash
 	@echo "$(2) of $(1), log in $(BUILD)/$(1)/$(FILE_$(2)).log"
@@ -132,7 +139,30 @@ $(BUILD)/$(1)/$(FILE_$(2)).done: $(BUILD)/$(1)/$(FILE_$(2)).hash
 $(2)-$(1): $(BUILD)/$(1)/$(FILE_$(2)).done
 endef
 
+# SIGN-OFF PARASITICS AND CLOSURE ECO OF THE TOP
+# Sign-off extracts the routed top (5_route.def) in a run of its own parasitics item, and the closure stage reads
+# that extraction. Its SPEF is an input of the closure stage by content.
+TOP_PARASITICS := $(BUILD)/acc_top/5_2_parasitics
+AFTER_acc_top_closure := $(TOP_PARASITICS).done
+INPUTS_acc_top_closure := $(TOP_PARASITICS)/parasitics/SS.spef
+
+$(TOP_PARASITICS).hash: $(BUILD)/acc_top/5_route.done $(UPSTREAM_acc_top) FORCE
+	$(call stamp,$@,$(BUILD)/acc_top/5_route.def signoff/acc_top.toml signoff/acc_top.limits.toml design.json \
+	  $(SDC_FUNC_acc_top) $(SDC_SHIFT_acc_top) $(UPSTREAM_acc_top),acc_top parasitics)
+
+$(TOP_PARASITICS).done: $(TOP_PARASITICS).hash
+	@echo "sign-off's parasitics of the routed acc_top, log in $(TOP_PARASITICS).log"
+	@signoff run signoff/acc_top.toml -D layout=$(BUILD)/acc_top/5_route --only parasitics -j $(THREADS) \
+	  --out $(TOP_PARASITICS) > $(TOP_PARASITICS).log 2>&1 || { tail -30 $(TOP_PARASITICS).log; exit 1; }
+	@test -s $(INPUTS_acc_top_closure) || { echo "sign-off wrote no $(INPUTS_acc_top_closure)"; exit 1; }
+	@touch $@
+
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+$(eval $(call stage_rules,acc_top,closure))
+
+# The place-and-route call takes the stage's input from PREVIOUS_final, which for the top is the closure stage
+# (private, so that the slice's final stage, a prerequisite through its views, keeps its own).
+$(BUILD)/acc_top/6_final.done: private PREVIOUS_final := closure
 
 # The floorplan target includes the power grid.
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): pdn-$(level)))

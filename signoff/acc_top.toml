@@ -1,10 +1,15 @@
 include = "signoff/acc_top.limits.toml"
 design = "design.json"
 
+# The final layout by default; the flow's sign-off ECO stage reads the routed layout's parasitics with
+# -D layout=build/acc_top/5_route and --only parasitics.
+[vars]
+layout = "build/acc_top/6_final"
+
 [files]
 synth = "build/acc_top/1_synth.v"
-def = "build/acc_top/6_final.def"
-gds = "build/acc_top/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
