@@ -374,6 +374,75 @@ T33 routed T30's own tree database again with two of T31's three changes and the
 
 The flow meets both setup and hold on T33. Sign-off's ``slack`` and ``electrical`` items on it (``runs/signoff/acc_top_t33.txt``): electrical passes; setup at SS -20.1 ps on 747 endpoints, 3.35 ns in all, worst the reload gather from ``u_slice0`` as on T30 (-21.8 ps, 704, 2.94 ns); hold at FF -4.6 ps on 13 request inputs (T30: -11.7 ps on 12). The 20-ps margin recovers 7 ps of sign-off's hold there, and the request inputs need some 25 ps more than the flow reads, as the spill inputs did on T12. Both changes alter inputs of every layout stage (the shift SDC is read from placement on), so ``make`` would build the base again from placement with them, not reproduce T33. Neither was put on the main line in this record's commit, because the whole sign-off run of the top was made on T30; they are the next layout's first changes.
 
+Closure ECO on sign-off's extraction: trials on T33
+---------------------------------------------------
+
+On T33 the flow met setup and hold while sign-off read -20.1 ps and -4.6 ps, so the gap lies in the two
+extractions (section Flow and sign-off extraction), not in the timer. Sign-off's parasitics item on T33's route
+database (``signoff run signoff/acc_top.toml -D layout=.../5_route --only parasitics``) wrote the same SPEF for SS, TT
+and FF in about five minutes; the whole item took 79 minutes beside other runs, since it also times every mode and
+corner. With that SPEF read into the flow's timer, T33 read -20.4 ps setup and -6.2 ps hold, against sign-off's
+-20.1 ps and -4.6 ps. Three versions of a closure stage (``flow/acc_top/closure.tcl``) were run on T33's route
+database, each followed by sign-off's ``slack`` item on its result:
+
+::
+
+    version                                          own view, setup / hold      sign-off setup at SS           sign-off hold at FF
+    C1: one round, placement estimates for changed   -13.1 / -6.2 ps             -24.3 ps, 430 ends, 1.04 ns    -3.2 ps, 3 ends
+        nets, constraints read before the SPEF
+    C3: constraints read after the SPEF, up to       -11.9 / -3.2 ps             -12.4 ps, 37 ends, 0.062 ns    -3.1 ps, 3 ends
+        three routed rounds timing changed nets on
+        the flow's extraction and the rest on
+        sign-off's, sandwiched input registers
+        clocked one buffer earlier, no downsizing
+        (hold cells not yet taken out)
+
+C1's setup repair sized 221 cells down, which broke hold at 234 ends, and its hold repair then padded 3,233 ends
+that met hold already; its own view missed the request inputs by 11 ps, because the nets that it had changed were
+timed on placement estimates and the port budgets' reference registers had been taken before the SPEF was read.
+C3 changed 1,858 of sign-off's nets in three rounds of about ten minutes in all, with no router violation. What
+remains on C3 at sign-off is the request inputs (``npu_req_tile[9]`` -12.4 ps, six hold cells on the path),
+``npu_reload_ready`` into the reload port (-10.7 ps) and the gather from ``u_slice0`` (-8.2 ps). C2 (C1 with
+routed rounds) was not run through sign-off.
+
+The request inputs are sandwiched: on T33 after C1, ``npu_req_valid`` missed setup at SS by 24.3 ps with 14.3 ps of
+hold slack at FF, and ``npu_req_tile[1]`` missed hold by 3.2 ps with 12.7 ps of setup. The input budget counts from
+a reference register that sign-off picks at each corner, a gated reload register at SS and a write-engine register
+at FF, and the request port's pin registers stand at the first's arrival at SS but 47 ps after the second at FF. Each
+corner's 5% derate on both clock paths then takes some 60 ps of the window at SS and 50 ps at FF, and hold cells,
+which slow about 1.7 times from FF to SS, cost setup more than they give hold. The stage therefore clocks such a
+register one buffer earlier where its hold has no room and a hold cell stands in its path, and takes hold cells out
+where hold has room and setup misses (their delay at SS over 1.6 counted against the hold slack).
+
+Run T34: the next layout by make
+--------------------------------
+
+T34 is the base built by ``make THREADS=4 final-acc_top`` at commits ``ace48ff`` and ``9b17523`` from T30's
+synthesis, with the scan enable driven against both clocks in the shift SDC (read from the floorplan on), the
+request inputs' 35-ps routed hold margin and the closure stage. Its first route stopped in the early port-register
+step (RSZ-3003, a second delay stage behind a buffer already held), which commit ``ace48ff`` mends; the route stage
+ran again from the same tree.
+
+::
+
+    stage                          T30                          T34
+    placement                      -37.2 ps                     -50.8 ps, TNS -2.73 ns
+    tree                           -73.8 ps, TNS -5.54 ns       -95.6 ps, TNS -8.85 ns
+    routed (flow's extraction)     -1.2 ps, TNS -1.8 ps         -43.7 ps, TNS -5.08 ns, hold +6.6 ps
+    port registers over 35.45 ps   0                            0 (worst -27.5 ps)
+    router violations              0                            0
+
+T34's placement and tree came out worse than T30's with the same netlist; the shift SDC is the only input of those
+stages that changed, and no cause within it was found. Its routed worst path is ``npu_req_valid`` into the request
+port with nine hold cells (the 35-ps margin), 315 ps at SS.
+
+The closure stage on T34 (its first run by hand in a scratch folder with the make recipe's inputs, the run by
+``make`` after it) read sign-off's extraction at -59.7 ps setup (TNS -6.55 ns; the spill broadcast into
+``u_slice3``) and -10.5 ps hold, took 107 hold cells out of NPU input paths, clocked 9 input registers one buffer
+earlier, and ended in two routed rounds at -29.2 ps setup (TNS -3.75 ns) and +0.9 ps hold by its own view; the
+setup repair stopped after sizing 259 cells, finding no further step that paid for its cost. By the flow's
+extraction the result reads -19.8 ps setup and -4.7 ps hold.
+
 Summary
 -------
 
