@@ -117,6 +117,78 @@ proc input_register_of {end} {
     return [get_cells -of_objects [get_property $end endpoint]]
 }
 
+# HOLD CELLS IN HAND
+# The route stage pads the NPU inputs' hold against a minimum input delay lowered by 20 to 35 ps, since its own
+# extraction reads their hold better than sign-off does. On sign-off's extraction some of these paths then miss
+# setup at SS with hold to spare at FF (run T34: npu_req_valid -43.7 ps in the flow, nine hold cells). On such
+# paths hold cells that drive one pin are taken out, nearest the register first, while the hold slack at FF
+# that they use (their delay at SS over 1.6, below their ratio of the two corners) stays within the slack above
+# the hold margin, and until setup is met. The step is off by default (CLOSURE_TRIM=1 turns it on): sign-off
+# picks the port budgets' reference register at each corner on its own (on T34 a reload register at SS and an
+# AXI4 write-data register at FF), while this session takes one for both corners, so its hold at FF on input
+# paths is not sign-off's. On T34 the step took out 107 hold cells, and sign-off then read hold at FF -24.2 ps
+# on 91 spill inputs, where it had read -16.7 ps on 14 before the stage.
+proc hold_cells_on {end} {
+    set cells {}
+    set previous ""
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$previous ne "" && [llength $cell] && [get_property $pin direction] eq "output"} {
+            set name [get_full_name $cell]
+            set inst [[ord::get_db_block] findInst $name]
+            if {[string match hold* $name] && [string match HB* [get_property $cell ref_name]]
+                && ![$inst isDoNotTouch]} {
+                set net [[$inst findITerm Y] getNet]
+                if {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+                    lappend cells [list $name [expr {$arrival - $previous}]]
+                }
+            }
+        }
+        set previous $arrival
+    }
+    return [lreverse $cells]
+}
+
+proc trim_hold_cells {hold_margin} {
+    set removed {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 100000 \
+                     -endpoint_path_count 1] {
+        if {[input_register_of $end] eq ""} {
+            continue
+        }
+        set hold [find_timing_paths -path_delay min -scenes fast -to [get_property $end endpoint] \
+                      -group_path_count 1]
+        if {![llength $hold]} {
+            continue
+        }
+        set room [expr {[get_property [lindex $hold 0] slack] - $hold_margin}]
+        set need [expr {-[get_property $end slack]}]
+        set taken {}
+        foreach cell [hold_cells_on $end] {
+            lassign $cell name delay
+            if {$need <= 0 || $delay / 1.6 > $room || [dict exists $removed $name]} {
+                continue
+            }
+            dict set removed $name 1
+            set room [expr {$room - $delay / 1.6}]
+            set need [expr {$need - $delay}]
+            lappend taken $name
+        }
+        if {[llength $taken]} {
+            puts [format "  %s: setup %.1f ps, hold %.1f ps, %d hold cells out" \
+                [get_full_name [get_property $end endpoint]] [get_property $end slack] \
+                [get_property [lindex $hold 0] slack] [llength $taken]]
+        }
+    }
+    if {[dict size $removed]} {
+        remove_buffers {*}[dict keys $removed]
+    }
+    puts "hold cells in hand: [dict size $removed] taken out"
+    return [dict size $removed]
+}
+
 proc advance_sandwiched_registers {hold_room} {
     set block [ord::get_db_block]
     set registers {}
@@ -202,12 +274,23 @@ proc time_untouched {touched routed} {
 remove_fillers
 set touched {}
 set before [net_signatures]
+if {[setting CLOSURE_TRIM 0]} {
+    global_route -start_incremental
+    set trimmed [trim_hold_cells [setting CLOSURE_HOLD_MARGIN 3]]
+    global_route -end_incremental
+    if {$trimmed > 0} {
+        unwire_changed $before touched
+        time_untouched $touched 0
+        set slacks [slack_summary "hold cells in hand taken out"]
+    }
+}
 if {[setting CLOSURE_ADVANCE 1]} {
+    set before_advance [net_signatures]
     global_route -start_incremental
     set advanced [advance_sandwiched_registers [setting CLOSURE_HOLD_ROOM 3]]
     global_route -end_incremental
     if {$advanced > 0} {
-        unwire_changed $before touched
+        unwire_changed $before_advance touched
         time_untouched $touched 0
         set slacks [slack_summary "sandwiched registers clocked earlier"]
     }
