@@ -332,10 +332,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set changed [unwire_changed $before touched]
     puts "closure round $round: $changed nets changed, [dict size $touched] of sign-off's nets changed so far"
     global_route -end_incremental
+    # The router runs even when no net's pins changed: a repair that tries a buffer and takes it back leaves the
+    # nets between unwired (on T34, 3,426 open nets after a round with no change).
+    detailed_route -output_drc [file join $out_dir 5_3_closure.drc.rpt]
     if {$changed == 0} {
         break
     }
-    detailed_route -output_drc [file join $out_dir 5_3_closure.drc.rpt]
     time_untouched $touched 1
     set slacks [slack_summary "round $round, routed"]
 }
@@ -350,6 +352,8 @@ write_stage 5_3_closure
 # written.
 report_checks -path_delay max -scenes slow -digits 1
 report_checks -path_delay min -scenes fast -digits 1
+# An open or short left by the rounds stops the stage here, as it would stop the final stage.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 time_with extraction
 slack_summary "on this flow's extraction"
 report_stage 5_3_closure
