@@ -407,6 +407,46 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - not recorded
      - not recorded
      - `top_closure`_
+   * - T33-C1 (trial: closure version C1 on T33's route database)
+     - acc_top
+     - closure ECO
+     - -12.2
+     - -24
+     - +11.9
+     - not recorded
+     - 0
+     - 21,120
+     - `top_closure`_
+   * - T33-C3 (trial: closure version C3 on T33's route database)
+     - acc_top
+     - closure ECO
+     - -18.6
+     - -286
+     - +3.5
+     - not recorded
+     - 0
+     - 20,950
+     - `top_closure`_
+   * - T34 (make at commit 270b9f3: route stage)
+     - acc_top
+     - detailed route
+     - -43.7
+     - -5,082
+     - +6.6
+     - not recorded
+     - 0
+     - 20,425
+     - `top_closure`_
+   * - T34 (closure stage and final)
+     - acc_top
+     - final (fill), GDS
+     - -26.9
+     - -2,040
+     - +2.0
+     - not recorded
+     - 0
+     - 20,435
+     - `top_closure`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst

@@ -417,7 +417,7 @@ where hold has room and setup misses (their delay at SS over 1.6 counted against
 Run T34: the next layout by make
 --------------------------------
 
-T34 is the base built by ``make THREADS=4 final-acc_top`` at commits ``ace48ff`` and ``9b17523`` from T30's
+T34 is the base built by ``make THREADS=4 final-acc_top`` with the flow of commit ``270b9f3``, from T30's
 synthesis, with the scan enable driven against both clocks in the shift SDC (read from the floorplan on), the
 request inputs' 35-ps routed hold margin and the closure stage. Its first route stopped in the early port-register
 step (RSZ-3003, a second delay stage behind a buffer already held), which commit ``ace48ff`` mends; the route stage
@@ -436,12 +436,32 @@ T34's placement and tree came out worse than T30's with the same netlist; the sh
 stages that changed, and no cause within it was found. Its routed worst path is ``npu_req_valid`` into the request
 port with nine hold cells (the 35-ps margin), 315 ps at SS.
 
-The closure stage on T34 (its first run by hand in a scratch folder with the make recipe's inputs, the run by
-``make`` after it) read sign-off's extraction at -59.7 ps setup (TNS -6.55 ns; the spill broadcast into
-``u_slice3``) and -10.5 ps hold, took 107 hold cells out of NPU input paths, clocked 9 input registers one buffer
-earlier, and ended in two routed rounds at -29.2 ps setup (TNS -3.75 ns) and +0.9 ps hold by its own view; the
-setup repair stopped after sizing 259 cells, finding no further step that paid for its cost. By the flow's
-extraction the result reads -19.8 ps setup and -4.7 ps hold.
+The closure stage on T34 read sign-off's extraction at -59.7 ps setup (TNS -6.55 ns; the spill broadcast into
+``u_slice3``) and -10.5 ps hold. Sign-off's own timing of that extraction (the parasitics item's sessions) read
+-59.6 ps at SS on 697 endpoints (5.27 ns in all) and -16.7 ps at FF on 14 (``npu_reload_ready`` into the reload
+port). Three runs of the stage were made on T34's route database:
+
+* with the step that takes hold cells out of input paths (by hand, in a scratch folder): 107 hold cells out, 9
+  registers clocked earlier, -29.2 ps setup (TNS -3.75 ns) and +0.9 ps hold by its own view after two rounds. The
+  third round changed no net and the stage skipped the router, though the setup repair had tried and taken back
+  buffers in it, whose nets it had left unwired; sign-off's slack item on that layout read hold at FF -24.2 ps on 91
+  spill inputs before it was stopped, and the final stage's extraction of the same result by ``make`` refused 3,426
+  open nets. Since then the router runs after every round, the stage ends with an extraction that stops on a fault,
+  and the hold-cell step is off by default, since the stage's hold at FF on input paths is timed against one
+  reference register for both corners while sign-off picks one at each;
+* by ``make`` without the hold-cell step, before the router fix: stopped at the final stage by the same fault;
+* by ``make`` at commit ``270b9f3``: 10 registers clocked earlier, two rounds (559 and 71 nets changed, 560 of
+  sign-off's nets in all), a third that changed none, no router violation. Its own view: -18.8 ps setup (TNS
+  -3.48 ns) and -16.3 ps hold; the flow's extraction: -26.9 ps (TNS -2.04 ns) and +2.0 ps. The final netlist is
+  proved equal to the RTL (``make eq-acc_top``, EQUIVALENT). Sign-off's slack item on the final layout
+  (``runs/signoff/acc_top_t34.txt``) reads setup at SS -20.6 ps on 544 endpoints (3.52 ns in all; the dispatch
+  broadcast into ``u_slice0`` and ``u_slice3``, ``axi_wready`` to the write data) and hold at FF -26.0 ps on 40
+  (0.126 ns; ``npu_reload_ready`` into the reload port), against -59.6 ps on 697 and -16.7 ps on 14 before the
+  stage: the stage gains setup and loses hold, as its hold at FF on input paths is not sign-off's.
+
+The closure's setup repair stops early on T34: it sized a few hundred cells in each round and found no further step that
+paid for its cost in area, with sizing down, logic rebuilding, gate copies, cell moves and the clock changes of its
+last steps all barred so that routed nets and the tree stay as they are.
 
 Summary
 -------
