@@ -322,7 +322,7 @@ Each accepted request reads the tile's entry from the reload context.
 * If the entry's block would cross a 4 KiB page, that is, if ``(offset mod 128) + words > 128``, no read is issued either, and the tile returns as eight beats with ``npu_reload_error`` set. The test is made on the corrected entry, and a corrected lookup still counts in ECC_CORRECTED. A register write or a miscorrected multi-bit upset can make such an entry.
 * An entry with the raw flag and a length other than 32 words (only a register write can make one) is read as it stands, and the decoder returns the tile with the error flag.
 
-Without contention ``axi_arvalid`` rises at most seven cycles after the cycle in which the request is accepted. A slice's reads leave at least 32 cycles apart, and a request that waits for that spacing is under contention. Each slice may have up to six reads outstanding. Read addresses are issued round-robin over the slices' request queues.
+Without contention ``axi_arvalid`` rises at most seven cycles after the cycle in which the request is accepted. A slice's read addresses are offered at least 32 cycles apart: each is first driven on the AR channel, with ``axi_arvalid`` high, at least 32 cycles after the slice's address before it was first driven, and a request that waits for that spacing is under contention. The spacing holds between offers, not between transfers: an address that the NoC holds with ``axi_arready`` low stays offered until it transfers, and the slice's next address may then transfer fewer than 32 cycles after it. Each slice may have up to six reads outstanding. Read addresses are issued round-robin over the slices' request queues.
 
 Returned tiles
 ~~~~~~~~~~~~~~
