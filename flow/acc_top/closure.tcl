@@ -18,6 +18,28 @@ if {![file exists $spef]} {
     error "no file of sign-off's parasitics at $spef"
 }
 
+# CELLS WHOSE FAST VIEW HAS ARCS THAT THE SLOW VIEW LACKS
+# This session links each cell to its slow library, and a corner's library adds no arc that the link library lacks.
+# At FF the kit's RVT XOR2, XNOR2 and HAxp5 cells have an unconditional arc beside the conditional ones, and at SS
+# they do not; sign-off times FF in a session of its own and reads that arc, which is the fastest at FF. On T34 an
+# RVT XNOR2x2 on the path from npu_reload_ready read 27.3 ps here and 21.5 ps at sign-off, and with it the path's
+# hold at FF -19.8 ps here and -26.0 ps there. These cells, 134 on T34, become the LVT cells of the same size and
+# pins, whose views at SS and FF have the same arcs, so that the wires stay, and repairs here use them no more.
+set one_sided_masters {XOR2x1 XOR2x2 XOR2xp5 XNOR2x1 XNOR2x2 XNOR2xp5 HAxp5}
+set_dont_use [lmap name $one_sided_masters { string cat $name _ASAP7_75t_R }]
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base] && $base in $one_sided_masters} {
+        set other [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+        if {$other eq "NULL" || ![$inst swapMaster $other]} {
+            error "$master of [$inst getName] could not become ${base}_ASAP7_75t_L"
+        }
+        incr swapped
+    }
+}
+puts "cells with arcs only at FF: $swapped swapped for their LVT cells"
+
 # The port budgets take their reference registers from the clock arrivals when the constraints are read, so the
 # constraints are read once the parasitics stand, and the parasitics again after them, since the constraints set
 # the port loads. Nets that a repair changes are estimated from the placement until they are routed.
@@ -36,6 +58,119 @@ proc time_with {files} {
             read_spef $file
         }
     }
+    align_port_budgets
+}
+
+# PORT BUDGETS AT EACH CORNER
+# Sign-off times one corner a session, so the constraints count its port budgets from the register nearest the mean
+# clock arrival at that corner alone; read here with both corners loaded, they count from the one register nearest
+# the mean at both. So the budgets are set again, against the same register, moved by the difference: the late ones
+# (setup, timed at SS) by the slow corner's, the early ones (hold, timed at FF) by the fast corner's. On T34's final
+# layout the registers chosen here and by sign-off at FF stood 0.3 ps apart; the closure's clock changes may part
+# them further. Ports with delays on two clocks (scan_en in shift) keep theirs.
+
+# {early late} arrival of CLOCK's rising edge at PIN in SCENE, or "" where it has none.
+proc clock_arrivals {pin clock scene} {
+    tee -quiet -variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        return [list $early $late]
+    }
+    return ""
+}
+
+# {pin early late}: the register of CLOCK whose mid-point of early and late arrival is nearest the mean of its
+# registers' in SCENE alone, as sign-off finds it (macros and clock gates are no registers of the tree).
+proc scene_reference {clock scene} {
+    set times {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+            continue
+        }
+        set arrivals [clock_arrivals $pin $clock $scene]
+        if {$arrivals ne ""} {
+            lappend times [list [get_full_name $pin] [expr {([lindex $arrivals 0] + [lindex $arrivals 1]) / 2.0}] \
+                               {*}$arrivals]
+        }
+    }
+    if {![llength $times]} {
+        error "no register of $clock has an arrival in scene $scene"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $times { lindex $entry 1 }]] / [llength $times]}]
+    set ranked [lmap entry $times { list [expr {abs([lindex $entry 1] - $mean)}] {*}$entry }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name middle early late
+    return [list $name $early $late]
+}
+
+proc align_port_budgets {} {
+    set scenes {func {slow fast}}
+    if {[info exists ::shift_scenes]} {
+        lappend scenes shift $::shift_scenes
+    }
+    set sdc [file join $::out_dir 5_3_closure.budgets.sdc]
+    foreach {mode pair} $scenes {
+        lassign $pair slow fast
+        set_mode $mode
+        write_sdc $sdc
+        set handle [open $sdc]
+        set lines [split [read $handle] \n]
+        close $handle
+        file delete $sdc
+        set budgets {}
+        set clocks_of {}
+        foreach line $lines {
+            if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} \
+                      $line -> kind value clock side reference port]} {
+                if {[regexp {^set_(input|output)_delay .*-reference_pin} $line]} {
+                    error "unparsed port budget in $mode: $line"
+                }
+                if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(.+)\}\]$} $line -> kind clock port]} {
+                    dict set clocks_of $kind,$port $clock 1
+                }
+                continue
+            }
+            dict set clocks_of $kind,$port $clock 1
+            lappend budgets [list $kind $value $clock $side $reference $port]
+        }
+        set shifts {}
+        foreach budget $budgets {
+            lassign $budget kind value clock side reference port
+            if {[dict exists $shifts $clock,$reference]} {
+                continue
+            }
+            # A budget counts from its reference's late arrival in setup and from its early one in hold.
+            set pin [get_pins $reference]
+            lassign [scene_reference $clock $slow] slow_name - late
+            lassign [scene_reference $clock $fast] fast_name early -
+            set own_slow [clock_arrivals $pin $clock $slow]
+            set own_fast [clock_arrivals $pin $clock $fast]
+            if {$own_slow eq "" || $own_fast eq ""} {
+                error "the port budgets' reference $reference has no arrival of $clock"
+            }
+            set max_shift [expr {$late - [lindex $own_slow 1]}]
+            set min_shift [expr {$early - [lindex $own_fast 0]}]
+            dict set shifts $clock,$reference [list $max_shift $min_shift]
+            puts [format "port budgets of %s in %s: %s here; %s (%+.2f ps) at %s, %s (%+.2f ps) at %s" $clock $mode \
+                      $reference $slow_name $max_shift $slow $fast_name $min_shift $fast]
+        }
+        set moved 0
+        foreach budget $budgets {
+            lassign $budget kind value clock side reference port
+            if {[dict size [dict get $clocks_of $kind,$port]] > 1} {
+                continue
+            }
+            lassign [dict get $shifts $clock,$reference] max_shift min_shift
+            set shift [expr {$side eq "max" ? $max_shift : $min_shift}]
+            if {abs($shift) < 0.05} {
+                continue
+            }
+            set value [expr {$kind eq "input" ? $value + $shift : $value - $shift}]
+            set_${kind}_delay $value -clock $clock -$side -reference_pin [get_pins $reference] [get_ports $port]
+            incr moved
+        }
+        puts "port budgets in $mode: $moved set again"
+    }
+    set_mode func
 }
 
 proc slack_summary {label} {
@@ -238,6 +373,97 @@ proc advance_sandwiched_registers {hold_room} {
     return $moved
 }
 
+# LAUNCHING REGISTERS CLOCKED EARLIER
+# On T34 two thirds of the ends that sign-off found late after the closure (357 of 544, to -20.6 ps) were the
+# dispatch broadcast: u_dispatch.sp_data registers, each driving the same pin of all four slices, late into the far
+# ones, u_slice0 and u_slice3. The tree clocked them from leaves some 74 ps after the mean arrival at SS, and the
+# paths into them had 54 ps or more in hand. A register that launches a path that misses setup at SS is clocked
+# one buffer earlier, from the input of its leaf buffer, where the paths into it keep the setup margin less the
+# time that this takes off, its paths out keep that time of hold at FF, and it is on no port's path, whose
+# registers the clock budgets hold near the mean. At most LIMIT registers join one buffer's input net.
+proc advance_launching_registers {setup_margin limit} {
+    set block [ord::get_db_block]
+    set judged {}
+    set added {}
+    set moved 0
+    foreach end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 100000 \
+                     -endpoint_path_count 1] {
+        set start [get_property $end startpoint]
+        if {[llength [get_ports -quiet [get_full_name $start]]]} {
+            continue
+        }
+        set cell [get_cells -of_objects $start]
+        set name [get_full_name $cell]
+        if {[dict exists $judged $name]} {
+            continue
+        }
+        dict set judged $name 1
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            continue
+        }
+        set leaf [$clock_pin getNet]
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        # The leaf keeps one register at least, so that no buffer is left without a load.
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength [$leaf getITerms]] < 3} {
+            continue
+        }
+        set upper [[$driver findITerm A] getNet]
+        if {[dict exists $added [$upper getName]] && [dict get $added [$upper getName]] >= $limit} {
+            continue
+        }
+        # The time that the leaf buffer takes, at SS and at FF.
+        set pin [get_pins $name/CLK]
+        set buffer_input [get_pins [$driver getName]/A]
+        set gain {}
+        foreach scene {slow fast} {
+            set here [clock_arrivals $pin core_clk $scene]
+            set there [clock_arrivals $buffer_input core_clk $scene]
+            if {$here eq "" || $there eq ""} {
+                break
+            }
+            lappend gain [expr {[lindex $here 1] - [lindex $there 1]}] [expr {[lindex $here 0] - [lindex $there 0]}]
+        }
+        if {[llength $gain] != 4} {
+            continue
+        }
+        lassign $gain slow_late slow_early fast_late fast_early
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        set into [find_timing_paths -path_delay max -scenes slow -to $inputs -group_path_count 1]
+        if {[llength $into] && ([llength [get_ports -quiet [get_full_name [get_property [lindex $into 0] startpoint]]]]
+                                || [get_property [lindex $into 0] slack] - $slow_early < $setup_margin)} {
+            continue
+        }
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        if {[llength [find_timing_paths -path_delay max -scenes slow -from $outputs -to [all_outputs] \
+                          -group_path_count 1]]} {
+            continue
+        }
+        set out_hold [find_timing_paths -path_delay min -scenes fast -from $outputs -group_path_count 1]
+        if {[llength $out_hold] && [get_property [lindex $out_hold 0] slack] < $fast_late} {
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        dict incr added [$upper getName]
+        incr moved
+        puts [format "  %s: setup %.1f ps out, %.1f ps in; clock %.1f ps earlier at SS, from %s to %s" $name \
+            [get_property $end slack] [expr {[llength $into] ? [get_property [lindex $into 0] slack] : 1e9}] \
+            $slow_late [$leaf getName] [$upper getName]]
+    }
+    puts "launching registers: $moved clocked one buffer earlier"
+    return $moved
+}
+
 # Nets whose pins changed since BEFORE lose their wires, and sign-off's nets among them join TOUCHED.
 proc unwire_changed {before touched_name} {
     upvar 1 $touched_name touched
@@ -296,6 +522,18 @@ if {[setting CLOSURE_ADVANCE 1]} {
     }
 }
 
+if {[setting CLOSURE_LAUNCH 1]} {
+    set before_launch [net_signatures]
+    global_route -start_incremental
+    set launched [advance_launching_registers [setting CLOSURE_SETUP_MARGIN 4] [setting CLOSURE_LAUNCH_LIMIT 16]]
+    global_route -end_incremental
+    if {$launched > 0} {
+        unwire_changed $before_launch touched
+        time_untouched $touched 0
+        set slacks [slack_summary "launching registers clocked earlier"]
+    }
+}
+
 set setup_margin [setting CLOSURE_SETUP_MARGIN 4]
 set hold_margin [setting CLOSURE_HOLD_MARGIN 3]
 set rounds [setting CLOSURE_ROUNDS 3]
@@ -311,12 +549,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    # Sizing up, threshold swaps, pin swaps, buffers in and out, and hold cells. The clock tree stays as routed.
-    # On trial T33 the setup repair also sized 515 cells down, which broke hold at 577 ends, and the hold repair
-    # then padded 2,576 ends that met the margin already, so neither is allowed here.
+    # Sizing up, threshold swaps, pin swaps, buffers in and out, and hold cells. On trial T33 the setup repair also
+    # sized 515 cells down, which broke hold at 577 ends, and the hold repair then padded 2,576 ends that met the
+    # margin already, so neither is allowed here. CLOSURE_LAST_GASP=1 lets the setup repair finish near misses
+    # at higher prices and with small changes to the clock tree, CLOSURE_CLONING=1 lets it copy gates.
+    set setup_options {-skip_remap -skip_size_down -skip_cell_moves -skip_placing_again}
+    if {![setting CLOSURE_LAST_GASP 0]} {
+        lappend setup_options -skip_last_gasp
+    }
+    if {![setting CLOSURE_CLONING 0]} {
+        lappend setup_options -skip_gate_cloning
+    }
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_remap -skip_gate_cloning \
-        -skip_size_down -skip_cell_moves -skip_placing_again
+    repair_timing -setup -setup_margin $setup_margin {*}$setup_options
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
 
     # Unchanged cells stay where they are: only new and resized cells are placed.
@@ -348,8 +593,8 @@ check_placement
 write_stage 5_3_closure
 
 # CLOSURE TIMING
-# On sign-off's extraction and this flow's as above, then on this flow's alone, against the constraints as
-# written.
+# On sign-off's extraction and this flow's as above, then on this flow's alone, with the port budgets moved to
+# sign-off's reference registers as above.
 report_checks -path_delay max -scenes slow -digits 1
 report_checks -path_delay min -scenes fast -digits 1
 # An open or short left by the rounds stops the stage here, as it would stop the final stage.
