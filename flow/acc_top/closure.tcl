@@ -185,7 +185,13 @@ proc slack_summary {label} {
 }
 
 # Connections of every signal and clock net, by instance, master and pin, so that any net whose pins a step
-# changes, moves or resizes is routed again.
+# changes, moves or resizes is routed again. A cell's threshold voltage does not count: the kit draws the RVT, LVT and
+# SLVT cells of one size alike, so a swap between them leaves the wires as they are.
+proc cell_footprint {master} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+    return $base
+}
+
 proc net_signatures {} {
     set signatures {}
     foreach net [[ord::get_db_block] getNets] {
@@ -195,7 +201,8 @@ proc net_signatures {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [[$iterm getMTerm] getName]"
+            set footprint [cell_footprint [[$inst getMaster] getName]]
+            lappend pins "[$inst getName] $footprint [$inst getLocation] [[$iterm getMTerm] getName]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -464,6 +471,183 @@ proc advance_launching_registers {setup_margin limit} {
     return $moved
 }
 
+# HOLD DELAY OFF THE LATE BRANCH
+# Where a register's fast path at FF and its slow path at SS share only their last cells, a hold cell on the shared
+# tail costs setup that the path lacks, and the hold repair leaves the end as it is. On C4 (T34's route)
+# npu_reload_ready reached u_reload_port.select[7] at FF through an AND2 into the B2 pin of an AO32 and at SS
+# through another input of it: hold -10.8 ps, setup 14.4 ps on the tail but 38.4 ps through B2. The hold cells
+# also slow some 2.6 times from FF to SS, SLVT buffers some 1.4 times. So for each end that misses the hold margin
+# at FF, the input pin on its fast path with the most setup slack at SS through it gets SLVT buffers in front of it,
+# as many as the hold need takes; they stay only where the end's hold gains and no path through that pin drops
+# under the setup margin.
+proc setup_through {pin} {
+    set worst 1e9
+    foreach scene [concat slow [expr {[info exists ::shift_scenes] ? [lindex $::shift_scenes 0] : ""}]] {
+        set paths [find_timing_paths -path_delay max -scenes $scene -through $pin -group_path_count 1]
+        if {[llength $paths]} {
+            set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+        }
+    }
+    return $worst
+}
+
+proc hold_at {endpoint} {
+    set paths [find_timing_paths -path_delay min -scenes fast -to $endpoint -group_path_count 1]
+    return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+proc branch_hold_buffers {select_margin hold_margin setup_margin buffer_cell limit} {
+    set added 0
+    set mended 0
+    set endpoints {}
+    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $select_margin -group_path_count $limit \
+                     -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [get_property $end endpoint]]
+    }
+    foreach name $endpoints {
+        if {[catch {branch_hold_end $name $hold_margin $setup_margin $buffer_cell} count]} {
+            puts "  $name: $::errorInfo"
+            continue
+        }
+        if {$count > 0} {
+            incr added $count
+            incr mended
+        }
+    }
+    puts "hold off the late branch: $added buffers at $mended ends"
+    return $added
+}
+
+proc branch_hold_end {name hold_margin setup_margin buffer_cell} {
+    set endpoint [get_pins $name]
+    set paths [find_timing_paths -path_delay min -scenes fast -to $endpoint -group_path_count 1]
+    if {![llength $paths] || [get_property [lindex $paths 0] slack] >= $hold_margin} {
+        return 0
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set best ""
+    set best_room -1e9
+    foreach point [get_property [lindex $paths 0] points] {
+        set pin [get_property $point pin]
+        if {![llength [get_cells -quiet -of_objects $pin]] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set room [setup_through $pin]
+        if {$room > $best_room} {
+            set best [get_full_name $pin]
+            set best_room $room
+        }
+    }
+    if {$best eq "" || $best_room < $setup_margin} {
+        return 0
+    }
+    # One buffer at a time, each kept only while the end's hold gains and the setup through the pin holds.
+    set names {}
+    set target $best
+    set hold $slack
+    set room $best_room
+    while {$hold < $hold_margin && [llength $names] < 6} {
+        set inst [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $target] \
+                      -buffer_name hold_branch -net_name hold_branch_net]
+        if {$inst eq "" || $inst eq "NULL"} {
+            break
+        }
+        if {[catch {$inst getName} buffer]} {
+            set buffer [get_full_name $inst]
+        }
+        set new_hold [hold_at $endpoint]
+        set new_room [setup_through [get_pins $best]]
+        if {$new_hold <= $hold || $new_room < $setup_margin} {
+            remove_buffers $buffer
+            break
+        }
+        lappend names $buffer
+        set target $buffer/A
+        set hold $new_hold
+        set room $new_room
+    }
+    if {[llength $names]} {
+        puts [format "  %s: hold %.1f ps, %d buffers at %s (setup through it %.1f ps): hold %.1f ps, setup %.1f ps" \
+            $name $slack [llength $names] $best $best_room $hold $room]
+    }
+    return [llength $names]
+}
+
+# REGISTERS ON LATE PATHS IN SLVT
+# The repairs size and swap the logic between registers but leave the registers as synthesis mapped them, most in
+# RVT, whose SDFHx1 takes 34 ps of setup and 91 ps from clock to QN at SS. On C4 (T34's route) the SLVT cell of
+# the same size took the worst end, axi_wready into u_data.axi_wdata[247], from -19.0 to -4.7 ps, and the dispatch
+# register u_dispatch.sp_data[170] from -17.9 to +24.1 ps on its path into u_slice3. A register that starts or
+# ends a path that misses the setup margin at SS becomes its SLVT cell where the worst setup at SS through it
+# gains and its hold at FF, in both modes, on the paths in and out stays over the hold margin or no worse.
+proc worst_slack {delay scenes args} {
+    set worst 1e9
+    foreach scene $scenes {
+        set paths [find_timing_paths -path_delay $delay -scenes $scene {*}$args -group_path_count 1]
+        if {[llength $paths]} {
+            set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+        }
+    }
+    return $worst
+}
+
+proc register_slacks {cell} {
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set slow [concat slow [expr {[info exists ::shift_scenes] ? [lindex $::shift_scenes 0] : ""}]]
+    set fast [concat fast [expr {[info exists ::shift_scenes] ? [lindex $::shift_scenes end] : ""}]]
+    set setup [expr {min([worst_slack max $slow -to $inputs], [worst_slack max $slow -from $outputs])}]
+    set hold [expr {min([worst_slack min $fast -to $inputs], [worst_slack min $fast -from $outputs])}]
+    return [list $setup $hold]
+}
+
+proc registers_to_slvt {setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set judged {}
+    set swapped 0
+    set names {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -group_path_count 100000 \
+                     -endpoint_path_count 1] {
+        foreach pin [list [get_property $end startpoint] [get_property $end endpoint]] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell]} {
+                lappend names [get_full_name $cell]
+            }
+        }
+    }
+    foreach name $names {
+        if {[dict exists $judged $name]} {
+            continue
+        }
+        dict set judged $name 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^((?:SDF|DFF)\w+)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+            continue
+        }
+        set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$faster eq "NULL"} {
+            continue
+        }
+        set cell [get_cells $name]
+        lassign [register_slacks $cell] setup hold
+        $inst swapMaster $faster
+        lassign [register_slacks $cell] new_setup new_hold
+        if {$new_setup <= $setup || $new_hold < min($hold_margin, $hold)} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            continue
+        }
+        incr swapped
+        puts [format "  %s: %s to SLVT, setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name $master $setup \
+                  $new_setup $hold $new_hold]
+    }
+    puts "registers on late paths: $swapped in SLVT"
+    return $swapped
+}
+
 # Nets whose pins changed since BEFORE lose their wires, and sign-off's nets among them join TOUCHED.
 proc unwire_changed {before touched_name} {
     upvar 1 $touched_name touched
@@ -525,7 +709,11 @@ if {[setting CLOSURE_ADVANCE 1]} {
 if {[setting CLOSURE_LAUNCH 1]} {
     set before_launch [net_signatures]
     global_route -start_incremental
-    set launched [advance_launching_registers [setting CLOSURE_SETUP_MARGIN 4] [setting CLOSURE_LAUNCH_LIMIT 16]]
+    # Each further pass clocks the registers that still launch late paths one more buffer up.
+    set launched 0
+    for {set pass 1} {$pass <= [setting CLOSURE_LAUNCH_PASSES 1]} {incr pass} {
+        incr launched [advance_launching_registers [setting CLOSURE_SETUP_MARGIN 4] [setting CLOSURE_LAUNCH_LIMIT 16]]
+    }
     global_route -end_incremental
     if {$launched > 0} {
         unwire_changed $before_launch touched
@@ -561,8 +749,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
         lappend setup_options -skip_gate_cloning
     }
     global_route -start_incremental
+    if {[setting CLOSURE_REGISTER_VT 1]} {
+        registers_to_slvt $setup_margin $hold_margin
+    }
     repair_timing -setup -setup_margin $setup_margin {*}$setup_options
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+    if {[setting CLOSURE_BRANCH_HOLD 1]} {
+        branch_hold_buffers $hold_margin [setting CLOSURE_BRANCH_MARGIN 5] $setup_margin \
+            [setting CLOSURE_BRANCH_BUFFER BUFx2_ASAP7_75t_SL] [setting CLOSURE_BRANCH_LIMIT 200]
+    }
 
     # Unchanged cells stay where they are: only new and resized cells are placed.
     set held [unchanged_cells $masters]
