@@ -476,10 +476,10 @@ proc advance_launching_registers {setup_margin limit} {
 # tail costs setup that the path lacks, and the hold repair leaves the end as it is. On C4 (T34's route)
 # npu_reload_ready reached u_reload_port.select[7] at FF through an AND2 into the B2 pin of an AO32 and at SS
 # through another input of it: hold -10.8 ps, setup 14.4 ps on the tail but 38.4 ps through B2. The hold cells
-# also slow some 2.6 times from FF to SS, SLVT buffers some 1.4 times. So for each end that misses the hold margin
-# at FF, the input pin on its fast path with the most setup slack at SS through it gets SLVT buffers in front of it,
-# as many as the hold need takes; they stay only where the end's hold gains and no path through that pin drops
-# under the setup margin.
+# there slow 2.6 times from FF to SS, two SLVT buffers before B2 about 2.1 times (14.9 ps of hold for 31.8 ps of
+# setup). So for each end that misses the hold margin at FF, the input pin on its fast path with the most setup
+# slack at SS through it gets SLVT buffers in front of it, one at a time; each stays only where the end's hold
+# gains and no path through that pin drops under the setup margin.
 proc setup_through {pin} {
     set worst 1e9
     foreach scene [concat slow [expr {[info exists ::shift_scenes] ? [lindex $::shift_scenes 0] : ""}]] {
