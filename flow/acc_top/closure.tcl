@@ -648,62 +648,6 @@ proc registers_to_slvt {setup_margin hold_margin} {
     return $swapped
 }
 
-# The output ports' buffers stand under dont_touch from the route stage on, so that no repair takes them out, and
-# the repairs leave their threshold voltage as well: on C8 the worst end, select[0] to npu_reload_data[10], spent
-# 92.4 ps of its 7.3-ps miss in an RVT BUFx4 at the pin. A port buffer on a path under the setup margin at SS
-# becomes its SLVT cell, in place, where the worst setup through it gains and its hold at FF stays over the margin
-# or no worse.
-proc port_buffers_to_slvt {setup_margin hold_margin} {
-    set block [ord::get_db_block]
-    set slow [concat slow [expr {[info exists ::shift_scenes] ? [lindex $::shift_scenes 0] : ""}]]
-    set fast [concat fast [expr {[info exists ::shift_scenes] ? [lindex $::shift_scenes end] : ""}]]
-    set swapped 0
-    foreach end [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin -to [all_outputs] \
-                     -group_path_count 100000 -endpoint_path_count 1] {
-        set port [get_property $end endpoint]
-        set bterm [$block findBTerm [get_full_name $port]]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-            continue
-        }
-        set driver ""
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} {
-            continue
-        }
-        set master [[$driver getMaster] getName]
-        if {![regexp {^(BUF\w+)_ASAP7_75t_(R|L)$} $master -> base vt]} {
-            continue
-        }
-        set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-        if {$faster eq "NULL"} {
-            continue
-        }
-        # The buffer drives the port alone, so the paths through it are the paths to the port.
-        set setup [worst_slack max $slow -to $port]
-        set hold [worst_slack min $fast -to $port]
-        set held [$driver isDoNotTouch]
-        $driver setDoNotTouch 0
-        $driver swapMaster $faster
-        set new_setup [worst_slack max $slow -to $port]
-        set new_hold [worst_slack min $fast -to $port]
-        if {$new_setup <= $setup || $new_hold < min($hold_margin, $hold)} {
-            $driver swapMaster [[ord::get_db] findMaster $master]
-            $driver setDoNotTouch $held
-            continue
-        }
-        $driver setDoNotTouch $held
-        incr swapped
-        puts [format "  %s at %s: %s to SLVT, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [$driver getName] \
-                  [get_full_name $port] $master $setup $new_setup $hold $new_hold]
-    }
-    puts "output port buffers on late paths: $swapped in SLVT"
-    return $swapped
-}
-
 # Nets whose pins changed since BEFORE lose their wires, and sign-off's nets among them join TOUCHED.
 proc unwire_changed {before touched_name} {
     upvar 1 $touched_name touched
@@ -779,10 +723,6 @@ if {[setting CLOSURE_LAUNCH 1]} {
 }
 
 set setup_margin [setting CLOSURE_SETUP_MARGIN 4]
-# The threshold steps take registers and port buffers on paths within this margin. On C8 sign-off read the dispatch
-# broadcast into u_slice0 at -19.5 ps on 12 ends, while the stage's own view had no end under -7.3 ps, since the
-# stage times rerouted nets on its own extraction; the RVT dispatch registers on those paths had stayed RVT.
-set vt_margin [setting CLOSURE_VT_MARGIN 20]
 set hold_margin [setting CLOSURE_HOLD_MARGIN 3]
 set rounds [setting CLOSURE_ROUNDS 3]
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -810,8 +750,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     global_route -start_incremental
     if {[setting CLOSURE_REGISTER_VT 1]} {
-        registers_to_slvt $vt_margin $hold_margin
-        port_buffers_to_slvt $vt_margin $hold_margin
+        registers_to_slvt $setup_margin $hold_margin
     }
     repair_timing -setup -setup_margin $setup_margin {*}$setup_options
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
