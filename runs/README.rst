@@ -447,6 +447,26 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 20,435
      - `top_closure`_
+   * - T35 (make at commit 557271f on a new machine: T34's route, closure stage C4)
+     - acc_top
+     - final (fill), GDS
+     - -25.3
+     - -2,249
+     - +4.2
+     - not recorded
+     - 0
+     - 20,442
+     - `top_closure`_
+   * - T36 (make at commit ae624ae: T34's route, closure stage C8, the base)
+     - acc_top
+     - final (fill), GDS
+     - -26.1
+     - -238
+     - +2.5
+     - not recorded
+     - 0
+     - 20,446
+     - `top_closure`_
 
 .. _slice_trial: slice_trial.rst
 .. _slice_final: slice_final.rst

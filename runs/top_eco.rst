@@ -198,6 +198,38 @@ Run E3 on T30
 
 On T30 the revision's repairs resized more than three times the cells they resized on T19 (7,141 against 848) and added 7,148 cells against 2,072, so the disturbance check fails. Its worst setup miss is the output ``axi_arvalid`` from its channel's reset synchroniser, a class that sign-off also read on E2. No sign-off item was run on E3.
 
+Runs E6 on T34 and E7 on T36
+----------------------------
+
+``make eco`` on T34's and T36's final tops, the script unchanged since E1 (4 threads). T36's top differs from T34's
+in its closure stage only (``runs/top_closure.rst``). Disturbance by ``signoff/checks/disturbance.py`` with the
+arguments of ``make check-revision``, run on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E6 (T34)
+     - E7 (T36)
+   * - setup at SS, worst and total, in the flow's timing
+     - -261.3 ps, -84.7 ns
+     - -215.0 ps, -72.1 ns
+   * - hold at FF
+     - +2.4 ps
+     - +1.7 ps
+   * - cells added, removed, resized, moved
+     - 5,885, 2,784, 9,651, 1,846 of 124,964: 16.14%, over the 6% limit
+     - 5,020, 2,814, 7,055, 1,505 of 125,089: 13.11%, over the 6% limit
+   * - clock arrivals against the base
+     - not run
+     - not finished at landing
+   * - equivalence with the unchanged RTL (``make eq-acc_top_eco``)
+     - not run
+     - EQUIVALENT
+
+The worst setup miss of both is the output ``axi_arvalid`` from its channel's reset synchroniser, as on E3. No
+sign-off item was run on E6 or E7.
+
 Cause of the disturbance
 ------------------------
 
