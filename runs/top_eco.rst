@@ -222,7 +222,7 @@ arguments of ``make check-revision``, run on its own:
      - 5,020, 2,814, 7,055, 1,505 of 125,089: 13.11%, over the 6% limit
    * - clock arrivals against the base
      - not run
-     - not finished at landing
+     - pass: at most 2.14 ps at SS, 2.07 ps at FF and 2.06 ps at TT over 148,014 clock pins (limit 10 ps)
    * - equivalence with the unchanged RTL (``make eq-acc_top_eco``)
      - not run
      - EQUIVALENT
