@@ -74,14 +74,19 @@ PREVIOUS_route := cts
 PREVIOUS_final := route
 
 # The top closes its last misses by an ECO on the routed database, timed with sign-off's own parasitics of the
-# routed layout, ahead of the final stage.
+# routed layout, ahead of the final stage, and by a second pass of the same ECO timed with sign-off's parasitics
+# of the first pass's layout. A stage's SETTINGS_STAGE go into its environment.
 FILE_closure := 5_3_closure
 PREVIOUS_closure := route
-PREVIOUS_final_acc_top := closure
+FILE_closure2 := 5_5_closure
+PREVIOUS_closure2 := closure
+SCRIPT_closure2 = flow/$(1)/closure.tcl
+SETTINGS_closure2 := CLOSURE_STAGE=5_5_closure CLOSURE_PARASITICS=5_4_parasitics
+PREVIOUS_final_acc_top := closure2
 previous = $(or $(PREVIOUS_$(2)_$(1)),$(PREVIOUS_$(2)))
 
 # The final stage's script serves both levels.
-stage_script = $(or $(SCRIPT_$(2)),flow/$(1)/$(2).tcl)
+stage_script = $(or $(call SCRIPT_$(2),$(1)),flow/$(1)/$(2).tcl)
 SCRIPT_final := flow/final.tcl
 
 # Scan flops replace the plain ones once the floorplan stands, and the chains are stitched by location after
@@ -128,11 +133,11 @@ $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 define stage_rules
 $(BUILD)/$(1)/$(FILE_$(2)).hash: $(BUILD)/$(1)/$(FILE_$(call previous,$(1),$(2))).done $(UPSTREAM_$(1)) $(AFTER_$(1)_$(2)) FORCE
 	$$(call stamp,$$@,$(call stage_script,$(1),$(2)) $$(call shared_flow,$(1)) $$(call stage_output,$(1),$(call previous,$(1),$(2))) \
-	  $$(SDC_FUNC_$(1)) $$(SDC_SHIFT_$(1)) $$(UPSTREAM_$(1)) $(INPUTS_$(1)_$(2)) tools/tools.mk,$(1) $(2))
+	  $$(SDC_FUNC_$(1)) $$(SDC_SHIFT_$(1)) $$(UPSTREAM_$(1)) $(INPUTS_$(1)_$(2)) tools/tools.mk,$(1) $(2) $(SETTINGS_$(2)))
 
 $(BUILD)/$(1)/$(FILE_$(2)).done: $(BUILD)/$(1)/$(FILE_$(2)).hash
 	@echo "$(2) of $(1), log in $(BUILD)/$(1)/$(FILE_$(2)).log"
-	@$$(call place_and_route,$(1),$(2)) || { tail -30 $(BUILD)/$(1)/$(FILE_$(2)).log; exit 1; }
+	@$(SETTINGS_$(2)) $$(call place_and_route,$(1),$(2)) || { tail -30 $(BUILD)/$(1)/$(FILE_$(2)).log; exit 1; }
 	@test -f $$(call stage_output,$(1),$(2)) || { echo "$(2) of $(1) wrote no $$(call stage_output,$(1),$(2))"; exit 1; }
 	@touch $$@
 
@@ -141,28 +146,36 @@ endef
 
 # SIGN-OFF PARASITICS AND CLOSURE ECO OF THE TOP
 # Sign-off extracts the routed top (5_route.def) in a run of its own parasitics item, and the closure stage reads
-# that extraction. Its SPEF is an input of the closure stage by content.
-TOP_PARASITICS := $(BUILD)/acc_top/5_2_parasitics
-AFTER_acc_top_closure := $(TOP_PARASITICS).done
-INPUTS_acc_top_closure := $(TOP_PARASITICS)/parasitics/SS.spef
+# that extraction; it extracts the closure's layout (5_3_closure.def) again for the closure's second pass. Each
+# SPEF is an input of its pass by content.
+# $(call parasitics_rules,FILE,LAYOUT,STAGE): sign-off's parasitics item on build/acc_top/LAYOUT.def into
+# build/acc_top/FILE, ahead of the closure pass STAGE.
+define parasitics_rules
+AFTER_acc_top_$(3) := $(BUILD)/acc_top/$(1).done
+INPUTS_acc_top_$(3) := $(BUILD)/acc_top/$(1)/parasitics/SS.spef
 
-$(TOP_PARASITICS).hash: $(BUILD)/acc_top/5_route.done $(UPSTREAM_acc_top) FORCE
-	$(call stamp,$@,$(BUILD)/acc_top/5_route.def signoff/acc_top.toml signoff/acc_top.limits.toml design.json \
-	  $(SDC_FUNC_acc_top) $(SDC_SHIFT_acc_top) $(UPSTREAM_acc_top),acc_top parasitics)
+$(BUILD)/acc_top/$(1).hash: $(BUILD)/acc_top/$(2).done $(UPSTREAM_acc_top) FORCE
+	$$(call stamp,$$@,$(BUILD)/acc_top/$(2).def signoff/acc_top.toml signoff/acc_top.limits.toml design.json \
+	  $$(SDC_FUNC_acc_top) $$(SDC_SHIFT_acc_top) $$(UPSTREAM_acc_top),acc_top parasitics)
 
-$(TOP_PARASITICS).done: $(TOP_PARASITICS).hash
-	@echo "sign-off's parasitics of the routed acc_top, log in $(TOP_PARASITICS).log"
-	@signoff run signoff/acc_top.toml -D layout=$(BUILD)/acc_top/5_route --only parasitics -j $(THREADS) \
-	  --out $(TOP_PARASITICS) > $(TOP_PARASITICS).log 2>&1 || { tail -30 $(TOP_PARASITICS).log; exit 1; }
-	@test -s $(INPUTS_acc_top_closure) || { echo "sign-off wrote no $(INPUTS_acc_top_closure)"; exit 1; }
-	@touch $@
+$(BUILD)/acc_top/$(1).done: $(BUILD)/acc_top/$(1).hash
+	@echo "sign-off's parasitics of acc_top's $(2), log in $(BUILD)/acc_top/$(1).log"
+	@signoff run signoff/acc_top.toml -D layout=$(BUILD)/acc_top/$(2) --only parasitics -j $(THREADS) \
+	  --out $(BUILD)/acc_top/$(1) > $(BUILD)/acc_top/$(1).log 2>&1 || { tail -30 $(BUILD)/acc_top/$(1).log; exit 1; }
+	@test -s $(BUILD)/acc_top/$(1)/parasitics/SS.spef || { echo "sign-off wrote no $(BUILD)/acc_top/$(1)/parasitics/SS.spef"; exit 1; }
+	@touch $$@
+endef
+
+$(eval $(call parasitics_rules,5_2_parasitics,5_route,closure))
+$(eval $(call parasitics_rules,5_4_parasitics,5_3_closure,closure2))
 
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 $(eval $(call stage_rules,acc_top,closure))
+$(eval $(call stage_rules,acc_top,closure2))
 
 # The place-and-route call takes the stage's input from PREVIOUS_final, which for the top is the closure stage
 # (private, so that the slice's final stage, a prerequisite through its views, keeps its own).
-$(BUILD)/acc_top/6_final.done: private PREVIOUS_final := closure
+$(BUILD)/acc_top/6_final.done: private PREVIOUS_final := closure2
 
 # The floorplan target includes the power grid.
 $(foreach level,$(LEVELS),$(eval floorplan-$(level): pdn-$(level)))

@@ -9,11 +9,20 @@ source [file join [file dirname [info script]] .. common.tcl]
 # extraction (SIGNOFF_SPEF, one file for every corner, as sign-off extracts once; the Makefile's sign-off
 # parasitics step writes it), repairs the ends that miss with small margins, and routes the changed nets again.
 # Each later round times the changed nets on this flow's extraction and every other net on sign-off's.
+#
+# The stage runs twice. The first pass (5_3_closure) reads the routed layout and sign-off's extraction of it
+# (5_2_parasitics); sign-off then extracts the first pass's layout (5_4_parasitics), and the second pass
+# (5_5_closure) repairs what that extraction shows. The nets that a pass changes are timed on this flow's
+# extraction, which reads some long rerouted wires faster than sign-off does: on T36 (one pass) the path from
+# u_dispatch.sp_data[358] into u_slice0 read +6.6 ps in the pass's timing and -19.5 ps at sign-off, 16.6 ps of
+# it on one rerouted net (net11380) and 6 ps on the capture clock's rerouted branch. On trial C11, a second pass
+# on T36, sign-off's setup at SS went from -19.5 ps on 20 endpoints to -3.7 ps on 4.
 set ::clock_tree_built 1
+set stage [setting CLOSURE_STAGE 5_3_closure]
 read_db [setting IN [file join $out_dir 5_route.odb]]
 set_layers
 
-set spef [setting SIGNOFF_SPEF [file join $out_dir 5_2_parasitics parasitics SS.spef]]
+set spef [setting SIGNOFF_SPEF [file join $out_dir [setting CLOSURE_PARASITICS 5_2_parasitics] parasitics SS.spef]]
 if {![file exists $spef]} {
     error "no file of sign-off's parasitics at $spef"
 }
@@ -107,7 +116,7 @@ proc align_port_budgets {} {
     if {[info exists ::shift_scenes]} {
         lappend scenes shift $::shift_scenes
     }
-    set sdc [file join $::out_dir 5_3_closure.budgets.sdc]
+    set sdc [file join $::out_dir $::stage.budgets.sdc]
     foreach {mode pair} $scenes {
         lassign $pair slow fast
         set_mode $mode
@@ -671,11 +680,11 @@ proc unwire_changed {before touched_name} {
 # Sign-off's extraction for the nets that no step has changed; for the rest this flow's extraction once they are
 # routed, or the placement's estimate before.
 proc time_untouched {touched routed} {
-    set list_file [file join $::out_dir 5_3_closure.nets]
+    set list_file [file join $::out_dir $::stage.nets]
     set handle [open $list_file w]
     puts $handle [join [dict keys $touched] \n]
     close $handle
-    set kept [file join $::out_dir 5_3_closure.kept.spef]
+    set kept [file join $::out_dir $::stage.kept.spef]
     exec python3 [file join $::repo_dir flow spef_drop.py] --spef $::spef --nets $list_file --out $kept >@ stdout
     time_with [expr {$routed ? [list extraction $kept] : [list $kept]}]
     file delete $kept
@@ -774,7 +783,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -end_incremental
     # The router runs even when no net's pins changed: a repair that tries a buffer and takes it back leaves the
     # nets between unwired (on T34, 3,426 open nets after a round with no change).
-    detailed_route -output_drc [file join $out_dir 5_3_closure.drc.rpt]
+    detailed_route -output_drc [file join $out_dir $stage.drc.rpt]
     if {$changed == 0} {
         break
     }
@@ -785,7 +794,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 filler_placement $filler_masters
 global_connect
 check_placement
-write_stage 5_3_closure
+write_stage $stage
 
 # CLOSURE TIMING
 # On sign-off's extraction and this flow's as above, then on this flow's alone, with the port budgets moved to
@@ -796,4 +805,4 @@ report_checks -path_delay min -scenes fast -digits 1
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 time_with extraction
 slack_summary "on this flow's extraction"
-report_stage 5_3_closure
+report_stage $stage
