@@ -536,9 +536,13 @@ proc branch_hold_end {name hold_margin setup_margin buffer_cell} {
     set slack [get_property [lindex $paths 0] slack]
     set best ""
     set best_room -1e9
+    # The buffer goes before a cell's input pin. A top-level input port, which the timer also lists as an input
+    # pin, is no such place: on T36 the step picked the port for the ends of 9 spill and request inputs, and on
+    # trial C11 of 36, found no cell pin by the port's name and added nothing there.
     foreach point [get_property [lindex $paths 0] points] {
         set pin [get_property $point pin]
-        if {![llength [get_cells -quiet -of_objects $pin]] || [get_property $pin direction] ne "input"} {
+        if {[string first / [get_full_name $pin]] < 0 || ![llength [get_cells -quiet -of_objects $pin]] ||
+            [get_property $pin direction] ne "input"} {
             continue
         }
         set room [setup_through $pin]
