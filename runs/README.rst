@@ -457,7 +457,7 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - 0
      - 20,442
      - `top_closure`_
-   * - T36 (make at commit ae624ae: T34's route, closure stage C8, the base)
+   * - T36 (make at commit ae624ae: T34's route, closure stage C8)
      - acc_top
      - final (fill), GDS
      - -26.1
@@ -466,6 +466,26 @@ Each row is one run of the flow at full size. Slack is at the slow corner from t
      - not recorded
      - 0
      - 20,446
+     - `top_closure`_
+   * - C11 (trial: the closure script run again on T36's closure output, on sign-off's extraction of T36's final layout)
+     - acc_top
+     - final (fill)
+     - -10.1
+     - -179
+     - +3.7
+     - not recorded
+     - 0
+     - 20,453
+     - `top_closure`_
+   * - T37 (make at commit 1eb4cf7: T34's route, closure in two passes, the base)
+     - acc_top
+     - final (fill), GDS
+     - -10.8
+     - -212
+     - +3.8
+     - not recorded
+     - 0
+     - 20,454
      - `top_closure`_
 
 .. _slice_trial: slice_trial.rst

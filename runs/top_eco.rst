@@ -230,6 +230,24 @@ arguments of ``make check-revision``, run on its own:
 The worst setup miss of both is the output ``axi_arvalid`` from its channel's reset synchroniser, as on E3. No
 sign-off item was run on E6 or E7.
 
+Run E8 on T37
+-------------
+
+``make eco`` on T37's final top (the base whose closure stage runs in two passes, ``runs/top_closure.rst``), the
+script unchanged, four threads, in a copy of the build folder, then ``make eq-acc_top_eco``,
+``make check-disturbance-acc_top_eco`` and ``make check-clock-compare-acc_top_eco``:
+
+::
+
+    setup at SS in the flow's timing     -217.0 ps, TNS -70.0 ns (worst the output axi_arvalid)
+    hold at FF                           +1.4 ps
+    disturbance                          4,909 added, 2,961 removed, 6,636 resized, 1,373 moved of 125,190:
+                                         12.68%, over the 6% limit
+    clock arrivals against the base      pass: at most 2.01 ps at SS, 1.96 ps at FF and TT over 148,014 clock pins (limit 10 ps)
+    equivalence with the unchanged RTL   EQUIVALENT
+
+The cause is the one traced below on E3; T37 changes the base's closure only. No sign-off item was run on E8.
+
 Cause of the disturbance
 ------------------------
 
