@@ -1,5 +1,8 @@
 include = "signoff/acc_top.limits.toml"
 design = "design.json"
+# The clocks item's timing audit of the top ran past the default time-out of 60 minutes in T36's whole run, and
+# past 85 minutes in a run of that item alone.
+patience = 9
 
 # The final layout by default; the flow's sign-off ECO stage reads the routed layout's parasitics with
 # -D layout=build/acc_top/5_route and --only parasitics.

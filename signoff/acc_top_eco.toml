@@ -1,5 +1,7 @@
 include = ["signoff/acc_top_eco.limits.toml", "signoff/acc_top.limits.toml"]
 design = "design.json"
+# As the base's: the clocks item's timing audit of the top ran past the default time-out of 60 minutes.
+patience = 9
 
 # -D func_sdc=constraints/acc_top.func.sdc times the revision against the base's budgets, which the port targets
 # of signoff/acc_top_eco.limits.toml, included first, must refuse
